@@ -26,7 +26,15 @@ bench:
 -include flow/alkes_mms.mk
 -include flow/checks.mk
 -include flow/fourstate.mk
+-include flow/handoff.mk
+-include flow/shift_power.mk
+-include flow/scan.mk
+-include flow/own_checks.mk
 
 # landing checks, as CI runs them
 check:
 	bash scripts/check.sh
+
+# every level from a clean checkout to GDS, the sign-off command and the own checks
+signoff:
+	bash scripts/signoff.sh

@@ -52,10 +52,14 @@ set data_outputs [all_outputs]
 
 # The column bank in the spine drives every slice input through a repeater of the top's own
 # repair. BUFx2 is the weakest one that repair uses, so it gives the slowest input edge.
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
+# The timing views for the top are written without drivers, because the timing model would
+# count a driver's delay into every arc and the top's own drivers are timed there.
+if {![info exists ::env(SLICE_VIEW_NO_DRIVERS)]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
 
-# The top's clock tree ends on an SLVT repeater at each slice clock pin.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_SL -pin Y [get_ports clk]
+  # The top's clock tree ends on an SLVT repeater at each slice clock pin.
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_SL -pin Y [get_ports clk]
+}
 
 # Each output drives one spine register (0.6 fF) over about 20 um of M3 or M5 (3.4 fF).
 set_load 4 $data_outputs

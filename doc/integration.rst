@@ -60,7 +60,7 @@ assumed to be driven by a BUFx4 and to see a load of 10 fF.
      - M3, M5
      - 4 ns of 10 ns
    * - south centre
-     - ``scan_mode``, ``scan_en``, ``scan_in[71:64]``, ``scan_out[71:64]``
+     - ``scan_mode``, ``scan_en``, ``scan_in[72:64]``, ``scan_out[72:64]``
      - 18
      - M3, M5
      - 4 ns of 10 ns
@@ -131,7 +131,7 @@ shift and forces every clock gate open.
      - scan clock ``c``
      - south channel between columns 0 and 1 (``c`` = 0, 1) or 2 and 3
        (``c`` = 2, 3)
-   * - 64 to 71
+   * - 64 to 72
      - top
      - ``scan_clk0``
      - south centre
@@ -171,7 +171,7 @@ Hand-off views
      - one per mode (func, shift, capture)
      - not written yet
    * - chain definitions
-     - length and flop order of the 72 chains
+     - length and flop order of the 73 chains
      - not built yet
    * - IR reports
      - static drop in func and in shift

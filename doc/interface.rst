@@ -143,12 +143,12 @@ the clock named in the table.
      - 1 shifts the chains
    * - ``scan_in``
      - in
-     - 72
+     - 73
      - scan clocks
-     - Chain inputs, chain ``8s+k`` in slice ``s``, chains 64 to 71 in the top
+     - Chain inputs, chain ``8s+k`` in slice ``s``, chains 64 to 72 in the top
    * - ``scan_out``
      - out
-     - 72
+     - 73
      - scan clocks
      - Chain outputs
 

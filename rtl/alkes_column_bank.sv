@@ -179,7 +179,9 @@ module alkes_column_bank (
   end
 
   // both slices of a column answer in the same cycle
-  assert property (@(posedge clk) disable iff (!rst_in_n) fp_done[0] == fp_done[1])
+  // Each check waits until 8 cycles after reset release, because in gate simulation
+  // the flops that the reset pipeline has not reached yet start with random values.
+  assert property (@(posedge clk) disable iff (!rst_in_n || !$past(rst_in_n, 8)) fp_done[0] == fp_done[1])
     else $error("column answers out of step");
 
 endmodule

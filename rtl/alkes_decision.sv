@@ -170,7 +170,9 @@ module alkes_decision (
   end
 
   // the cost pipeline is 4 deep and must settle before the result
-  assert property (@(posedge clk) disable iff (!rst_n) take |-> !($past(take, 1) || $past(take, 2) || $past(take, 3) || $past(take, 4) || $past(take, 5) || $past(take, 6) || $past(take, 7) || $past(take, 8)))
+  // Each check waits until 8 cycles after reset release, because in gate simulation
+  // the flops that the reset pipeline has not reached yet start with random values.
+  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n, 8)) take |-> !($past(take, 1) || $past(take, 2) || $past(take, 3) || $past(take, 4) || $past(take, 5) || $past(take, 6) || $past(take, 7) || $past(take, 8)))
     else $error("blocks taken closer than the cost pipeline allows");
 
 endmodule

@@ -157,11 +157,13 @@ module alkes_descriptor_queue (
 
   assign head_ready = (count != 3'd0) && closed[read_pointer];
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(open && (count == 3'd4)))
+  // Each check waits until 8 cycles after reset release, because in gate simulation
+  // the flops that the reset pipeline has not reached yet start with random values.
+  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n, 8)) !(open && (count == 3'd4)))
     else $error("descriptor queue overflow");
-  assert property (@(posedge clk) disable iff (!rst_n) !(pop && !head_ready))
+  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n, 8)) !(pop && !head_ready))
     else $error("descriptor taken before its block closed");
-  assert property (@(posedge clk) disable iff (!rst_n) !(close && !open && ((count == 3'd0) || closed[close_pointer])))
+  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n, 8)) !(close && !open && ((count == 3'd0) || closed[close_pointer])))
     else $error("descriptor closed twice");
 
 endmodule

@@ -93,11 +93,13 @@ module alkes_distributor (
 
   // credit bounds
   for (genvar s = 0; s < 8; s++) begin : g_check
-    assert property (@(posedge clk) disable iff (!rst_n) credit[s] <= 7'd64)
+    // Each check waits until 8 cycles after reset release, because in gate simulation
+    // the flops that the reset pipeline has not reached yet start with random values.
+    assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n, 8)) credit[s] <= 7'd64)
       else $error("staging credit above 64");
-    assert property (@(posedge clk) disable iff (!rst_n) desc_credit[s] <= 3'd4)
+    assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n, 8)) desc_credit[s] <= 3'd4)
       else $error("descriptor credit above 4");
-    assert property (@(posedge clk) disable iff (!rst_n) credit_ok[s] == (credit[s] != 7'd0))
+    assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n, 8)) credit_ok[s] == (credit[s] != 7'd0))
       else $error("credit flag out of step");
   end
 

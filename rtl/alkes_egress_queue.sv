@@ -171,7 +171,9 @@ module alkes_egress_queue (
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(write && (count == 4'd8)))
+  // Each check waits until 8 cycles after reset release, because in gate simulation
+  // the flops that the reset pipeline has not reached yet start with random values.
+  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n, 8)) !(write && (count == 4'd8)))
     else $error("decision queue overflow");
 
 endmodule

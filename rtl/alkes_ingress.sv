@@ -219,7 +219,9 @@ module alkes_ingress (
   end
 
   // the stream table keeps at most 512 beats in a block
-  assert property (@(posedge clk) disable iff (!rst_n) go |-> (head_count != 9'd511) || head_end)
+  // Each check waits until 8 cycles after reset release, because in gate simulation
+  // the flops that the reset pipeline has not reached yet start with random values.
+  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n, 8)) go |-> (head_count != 9'd511) || head_end)
     else $error("block passed 512 beats");
 
 endmodule

@@ -287,15 +287,17 @@ module alkes_lookup (
   end
 
   // fixed lookup latency: answers in cycle 7, result in cycle 8 after the request
-  assert property (@(posedge clk) disable iff (!rst_n) $past(request_lookup && rst_n, 7) |-> (answer_done == 4'hf))
+  // Each check waits until 8 cycles after reset release, because in gate simulation
+  // the flops that the reset pipeline has not reached yet start with random values.
+  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n, 8)) $past(request_lookup && rst_n, 7) |-> (answer_done == 4'hf))
     else $error("bank answers not 7 cycles after the request");
-  assert property (@(posedge clk) disable iff (!rst_n) $past(request_lookup && rst_n, 8) |-> result_valid)
+  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n, 8)) $past(request_lookup && rst_n, 8) |-> result_valid)
     else $error("lookup result not ready 8 cycles after issue");
-  assert property (@(posedge clk) disable iff (!rst_n) result_valid |-> $past(request_lookup, 8))
+  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n, 8)) result_valid |-> $past(request_lookup, 8))
     else $error("lookup result without a request 8 cycles earlier");
-  assert property (@(posedge clk) disable iff (!rst_n) (answer_done != 4'h0) |-> (answer_done == 4'hf))
+  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n, 8)) (answer_done != 4'h0) |-> (answer_done == 4'hf))
     else $error("banks answered out of step");
-  assert property (@(posedge clk) disable iff (!rst_n) take |-> (take_slice & desc_ready) != 8'b0)
+  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n, 8)) take |-> (take_slice & desc_ready) != 8'b0)
     else $error("summary without descriptor");
 
 endmodule

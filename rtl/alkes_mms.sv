@@ -37,8 +37,8 @@ module alkes_mms (
   input  logic         scan_clk3,
   input  logic         scan_mode,
   input  logic         scan_en,
-  input  logic [71:0]  scan_in,
-  output logic [71:0]  scan_out
+  input  logic [72:0]  scan_in,
+  output logic [72:0]  scan_out
 );
 
   // clocks and resets
@@ -135,7 +135,7 @@ module alkes_mms (
   logic [31:0]  verify_skips;
 
   // chains are stitched after synthesis
-  assign scan_out[71:64] = 8'd0;
+  assign scan_out[72:64] = 9'd0;
 
   // reset and test clocks
   alkes_reset_test u_reset_test (

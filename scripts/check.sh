@@ -37,8 +37,8 @@ finish() {
 rm -f build/check/*.rc
 
 # function at both levels, and the slice flow through placement, side by side
-start function_top signoff run signoff/alkes_mms.toml --only lock,design,bench,mutants
-start function_slice signoff run signoff/alkes_slice.toml --only lock,design,bench,mutants
+start function_top signoff run signoff/alkes_mms.toml --only lock,design,bench,mutants,coverage
+start function_slice signoff run signoff/alkes_slice.toml --only lock,design,bench,mutants,coverage
 start slice_place make slice-place SLICE_NUM_CORES="$threads"
 start fourstate make fourstate
 finish

@@ -75,7 +75,7 @@ module alkes_mms_tb;
   logic [31:0] apb_prdata;
   logic apb_pready;
   logic apb_pslverr;
-  logic [71:0] scan_out;
+  logic [72:0] scan_out;
 
   alkes_mms dut (
     .clk(clk),
@@ -106,7 +106,7 @@ module alkes_mms_tb;
     .scan_clk3(1'b0),
     .scan_mode(1'b0),
     .scan_en(1'b0),
-    .scan_in(72'd0),
+    .scan_in(73'd0),
     .scan_out(scan_out)
   );
 

@@ -80,6 +80,10 @@ export PLACE_PINS_ARGS = -min_distance 0.2
 # timing repair
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
+# The first routed slice had 19 pins at 330 ps against Liberty's 320, on nets that repair
+# had sized to the limit on estimated wires. Repair aims 20% under the limits.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # clock tree
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
