@@ -10,3 +10,6 @@ alkes_slice,cts-2,clock tree,2.4,0,10.0,,,3819,2026-12-23
 alkes_slice,route-1,GDS,18.7,0,0.5,0,0,3833,2026-12-23
 alkes_mms,grt-4,global route,-51.3,-1285.7,-216.3,0,,,2026-12-23
 alkes_mms,grt-5,global route,-38.5,-372.7,-32.6,0,,,2026-12-23
+alkes_slice,route-2,GDS and sign-off,17.3,0,3.7,0,0,3693,2026-12-23
+alkes_slice,route-3,GDS,22.4,0,4.0,0,0,3710,2026-12-24
+alkes_slice,route-4,GDS,2.4,0,4.0,0,1,3714,2026-12-24

@@ -48,6 +48,7 @@ finish
 start early_slice signoff run signoff/alkes_slice.toml --early build/flow/alkes_slice/results/asap7/alkes_slice/base/3_place.odb
 start early_top bash -c 'make top-views top-synth NUM_CORES=2 && signoff run signoff/alkes_mms.toml --early build/flow/alkes_mms/results/asap7/alkes_mms/base/1_2_yosys.v'
 start floorplan make check-floorplan-slice check-floorplan-selftest fourstate-selftest
+start scan_selftest make scan-shift-selftest SCAN_STAGE=3_place
 finish
 
 echo "$passed passed, $failed failed"

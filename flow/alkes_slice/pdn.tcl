@@ -8,9 +8,9 @@ global_connect
 set_voltage_domain -name {CORE} -power {VDD} -ground {VSS}
 
 # Rails on M1 and M2 and straps on M5 and M6. The M6 straps are the supply pins, which
-# the top reaches from M7. The M5 straps stand 2.7 um apart, because the thin rails drop
-# most of the voltage. At 5.4 um, rows that end at an SRAM's halo were fed from one side
-# only, and a clock buffer at such an end dropped 4.3 mV against the 2.1 mV limit.
+# the top reaches from M7. The thin rails drop most of the voltage, so the M5 straps stand
+# 2.7 um apart. At 5.4 um, a clock buffer at a row end that only one strap fed dropped
+# 4.3 mV against the 2.1 mV limit.
 define_pdn_grid -name {slice} -voltage_domains {CORE} -pins {M6}
 add_pdn_stripe -grid {slice} -layer {M1} -width {0.018} -pitch {0.54} -offset {0} -followpins
 add_pdn_stripe -grid {slice} -layer {M2} -width {0.018} -pitch {0.54} -offset {0} -followpins
@@ -21,11 +21,13 @@ add_pdn_connect -grid {slice} -layers {M2 M5}
 add_pdn_connect -grid {slice} -layers {M5 M6}
 
 # The SRAMs' supply rails are on M4 and run east-west. Over each SRAM a grid of its own
-# lays wider M5 straps at half the core's pitch, which take vias down to each rail and up
-# to the M6 straps. With the core's 0.12 um straps alone, the first routed slice dropped
-# 0.56% at the lane 0 head table against the 0.3% limit.
+# lays wide M5 straps, which take vias down to each rail and up to the M6 straps. With the
+# core's 0.12 um straps alone, the first routed slice dropped 0.56% at the lane 0 head table
+# against the 0.3% limit. The core's straps run to within 0.1 um of each SRAM, because the
+# rows end 1 um from it, and with a 1 um halo the last strap could stand 3 um short of a
+# row's end.
 define_pdn_grid -name {sram} -voltage_domains {CORE} -macro -orient {R0 R180 MX MY} \
-  -halo {1.0 1.0 1.0 1.0} -default
+  -halo {0.1 0.1 0.1 0.1} -default
 add_pdn_stripe -grid {sram} -layer {M5} -width {0.312} -spacing {0.096} -pitch {2.7} -offset {0.300}
 add_pdn_connect -grid {sram} -layers {M4 M5}
 add_pdn_connect -grid {sram} -layers {M5 M6}
