@@ -29,7 +29,7 @@ proc hold_test_controls {mode_value enable_value} {
 }
 
 # Return the chain ports of a scan phase. Column c holds slices 2c and 2c+1 with chains
-# 16c to 16c+15, and the top's chains 64 to 71 run on phase 0.
+# 16c to 16c+15, and the top's chains 64 to 72 run on phase 0.
 proc chain_ports {direction phase} {
   set names {}
   set chains [list [expr {16 * $phase}] [expr {16 * $phase + 15}]]
@@ -37,7 +37,7 @@ proc chain_ports {direction phase} {
     lappend names "scan_${direction}\[$chain\]"
   }
   if {$phase == 0} {
-    for {set chain 64} {$chain < 72} {incr chain} {
+    for {set chain 64} {$chain < 73} {incr chain} {
       lappend names "scan_${direction}\[$chain\]"
     }
   }

@@ -255,15 +255,15 @@ clock, so no chain crosses phase.
      - 440
      - ``scan_clk`` of its column
    * - top
-     - 8, chains 64 to 71
-     - 5,000
-     - 630
+     - 9, chains 64 to 72
+     - 6,808 (placed)
+     - 757
      - ``scan_clk0``
 
-The top's estimate is near the cap because of the column register banks, the
-per-slice summary registers and the decision queue. If the netlist holds more
-than 6,400 top flops, the top needs more chains and the scan ports widen,
-which changes the interface.
+The top's first estimate of 5,000 flops was near the cap of eight chains,
+because of the column register banks, the per-slice summary registers and the
+decision queue. The placed top holds 6,808 flops, more than eight chains of
+800 can take, so the top has nine chains and the scan ports are 73 bits wide.
 
 Six test clock muxes (``alkes_clock_mux``, an AO22 and an inverter in SLVT)
 select the clocks. Each column's mux sits in the spine at the column centre
@@ -333,7 +333,7 @@ port edge of every slice faces the spine.
    * - top pins
      - ``in_*`` on the west edge and ``out_*`` on the east edge, on M4 and M6
        within the spine band. ``clk``, ``rst_n``, ``apb_*``, ``scan_en``,
-       ``scan_mode`` and chains 64 to 71 at the south centre. The scan
+       ``scan_mode`` and chains 64 to 72 at the south centre. The scan
        clocks and chains of columns 0 and 1 sit in the south channel between
        those columns, and those of columns 2 and 3 in the channel between
        them. South pins are on M3 and M5.
@@ -402,12 +402,15 @@ Power grid
 ~~~~~~~~~~
 
 Bumps sit on a 50 um array over the whole die, VDD and VSS alternating like a
-checkerboard. M9 runs a VDD and a VSS strap, 4.0 um wide, through every bump
-column, and M8 runs a pair, 2.0 um wide, through every bump row, with 1.0 um
-between the two straps of a pair. The block pin at each bump is the
-4.0 x 25 um of its M9 strap under the pad, so the bump feeds the strap over
-its pad area. Via stacks reach from the M8 straps down through M7 to the
-slices' M6 straps. A slice has M1 and M2 rails under M5 and M6 straps, and its
+checkerboard, 16 columns by 6 rows centred on the die. Each bump has a 25 um
+pad. M9 runs a VDD and a VSS strap, 4.0 um wide, through every bump column,
+VDD on the west side, so that both rails pass under every pad. M8 runs a pair,
+2.0 um wide, through every bump row and three more pairs between rows, one
+pair every 12.5 um, so that no point of an M7 strap is more than 6.25 um from
+an M8 strap of its rail. The two straps of a pair stand 1.0 um apart. Each
+bump feeds the 4.0 x 25 um of its own rail's M9 strap under the pad, which
+the sign-off configuration gives as feed points every 2.5 um along the strap.
+Via stacks reach from the M8 straps down through M7 to the slices' M6 straps. A slice has M1 and M2 rails under M5 and M6 straps, and its
 SRAMs' M4 rails are reached from M5. The spine's own cells have M1 and M2
 rails with M5 straps up to M7.
 
@@ -691,11 +694,11 @@ computed.
      - 290 mW / 0.7 V
      - 414 mA
    * - bumps per rail
-     - 15 columns x 6 rows = 90 sites, alternating
-     - 45
+     - 16 columns x 6 rows = 96 sites, alternating
+     - 48
    * - current per bump
-     - 414 mA / 45
-     - 9.2 mA
+     - 414 mA / 48
+     - 8.6 mA
 
 Load current enters the M8 straps through the via stacks. Each M8 strap
 serves a 50 um stripe, so it takes ``J`` = 1.19 W/mm\ :sup:`2` x 50 um / 0.7 V
@@ -734,8 +737,10 @@ are taken at 0.4 ohm per square, the sheet resistance of M7 (12.5 ohm/um at
      - branches of 50 um, 21.3 / 3.0
      - 7.1 mV
 
-With ``w9`` at 2.0 um the straps would drop 9.1 mV. Fed at a point, each bump
-also crowds 9.2 mA into a few microns of strap, which the pad-area pin avoids.
+The three M8 pairs between bump rows are left out of these steps, which keeps
+the figures on the safe side. With ``w9`` at 2.0 um the straps would drop
+9.1 mV. Fed at a point, each bump
+also crowds 8.6 mA into a few microns of strap, which the pad-area feed avoids.
 Shift runs at a tenth of the clock rate with the SRAMs held off, so its power
 is far below the functional peak (estimate), and the same grid and split
 serve it.

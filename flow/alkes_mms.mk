@@ -8,20 +8,22 @@ TOP_REPORTS     = $(TOP_WORK)/reports/asap7/alkes_mms/base
 TOP_RUNS       ?= $(CURDIR)/runs/alkes_mms
 SLICE_WORK     ?= $(CURDIR)/build/flow/alkes_slice
 SLICE_CONFIG   ?= $(CURDIR)/flow/alkes_slice/config.mk
-NUM_CORES      ?= 4
+NUM_CORES      := 6
 TOP_SETTING     = $(shell sed -n 's/^export $(1) *= *//p' $(TOP_CONFIG))
 SEED           ?= 1
 SPINE_ROUTE_ITERATIONS ?= 50
 TOP_VIEWS      ?= $(TOP_WORK)/slice_views
 
 # ORFS settings that the platform would otherwise overwrite. DFFHQx4 has no scan
-# twin, so keep it out of the netlist.
-TOP_DONT_USE    = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+# twin, so keep it out of the netlist. SDF* stays usable so that repair can size the
+# scan flops that replace every flop after the floorplan.
+TOP_DONT_USE    = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
 TOP_MAKE        = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
                   NUM_CORES=$(NUM_CORES) PLACE_PINS_ARGS="-random_seed $(SEED)" \
                   DONT_USE_CELLS="$(TOP_DONT_USE)" SLICE_VIEWS=$(TOP_VIEWS)
 
-.PHONY: top-synth top-floorplan top-place top-grt top-views top-bumps top-picture top-clean
+.PHONY: top-synth top-floorplan top-place top-grt top-cts top-route top-final top-clock-report \
+        top-views top-bumps top-picture top-clean
 
 # synthesis, with the slices as black boxes
 top-synth:
@@ -40,6 +42,28 @@ top-grt: top-place
 	$(TOP_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/alkes_mms/spine_route.tcl RUN_LOG_NAME_STEM=5_spine_route \
 	  SPINE_ROUTE_ITERATIONS=$(SPINE_ROUTE_ITERATIONS)
 
+# clock tree, with timing repair on the built tree
+top-cts: top-place
+	$(TOP_MAKE) cts
+
+# global route by the top's own step, which keeps the congestion that it was allowed,
+# then the stock detailed route
+top-route: top-cts
+	$(TOP_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/alkes_mms/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
+	$(TOP_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# fill, the slices' GDS merged in, and the final reports
+top-final: top-route
+	$(TOP_MAKE) finish
+
+# insertion and skew from the clk pin to every register, slices' included, one corner per session
+top-clock-report:
+	$(call TOP_CLOCK_REPORT,slow,WC)
+	$(call TOP_CLOCK_REPORT,fast,BC)
+
+TOP_CLOCK_REPORT = $(TOP_MAKE) CORNERS= CORNER=$(2) SLICE_CORNER=$(1) REPORT_CORNER=$(1) \
+	  run RUN_SCRIPT=$(CURDIR)/flow/alkes_mms/clock_report.tcl RUN_LOG_NAME_STEM=clock_$(1)
+
 # slice abstract and timing views from the slice flow's newest database, one corner per session
 top-views:
 	$(call TOP_SLICE_VIEWS,slow,WC)
@@ -51,11 +75,12 @@ TOP_SLICE_VIEWS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(SLICE_CONFIG) WORK_HOM
 	  SLICE_SDC=$(CURDIR)/constraints/alkes_slice.sdc SLICE_VIEWS=$(TOP_VIEWS) \
 	  run RUN_SCRIPT=$(CURDIR)/flow/alkes_mms/slice_views.tcl RUN_LOG_NAME_STEM=slice_views_$(1)
 
-# bump array and the IR-drop feed points
+# bump array and the IR-drop feed points. The sign-off configuration includes the
+# feed points, so they are kept beside the flow rather than in the build.
 top-bumps:
 	python3 flow/alkes_mms/bumps.py --pitch $(call TOP_SETTING,BUMP_PITCH) --pad $(call TOP_SETTING,BUMP_PAD) \
 	  --die-area "$$($(TOP_MAKE) -s print-DIE_AREA | sed -n 's/^DIE_AREA: *//p')" \
-	  --output $(TOP_WORK)/bumps.toml --csv $(TOP_WORK)/bumps.csv
+	  --output $(CURDIR)/flow/alkes_mms/bumps.toml --csv $(TOP_WORK)/bumps.csv
 
 # picture of the placed top
 top-picture: top-place

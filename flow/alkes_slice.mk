@@ -20,7 +20,7 @@ SLICE_ORFS = $(MAKE) -C $(FLOW_HOME) \
 
 SLICE_RESULTS = $(SLICE_WORK_HOME)/results/asap7/alkes_slice/$(SLICE_VARIANT)
 
-.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-clean slice-early slice-report slice-picture
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-eco slice-clean slice-early slice-report slice-picture
 
 slice-synth:
 	$(SLICE_ORFS) synth
@@ -59,3 +59,10 @@ slice-picture: slice-place
 	PICTURE_ODB=$(SLICE_RESULTS)/3_place.odb PICTURE_BOXES=$(SLICE_PICTURE_DIR)/place.txt \
 		openroad -no_init -exit -threads 1 flow/alkes_slice/picture_boxes.tcl
 	$(PYTHON_EXE) flow/alkes_slice/picture.py $(SLICE_PICTURE_DIR)/place.txt runs/alkes_slice/place.png
+
+# Slew ECO on the routed slice: drivers of nets near the slew limit take their SLVT twin,
+# then the final report and the GDS are made again.
+slice-eco: slice-final
+	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/alkes_slice/eco_slew.tcl RUN_LOG_NAME_STEM=6_0_eco_slew
+	touch $(SLICE_RESULTS)/6_1_fill.sdc
+	$(SLICE_ORFS) do-6_report do-gds

@@ -1,4 +1,5 @@
-include = "signoff/alkes_mms.limits.toml"
+# the bumps' feed points come from flow/alkes_mms/bumps.py (make top-bumps)
+include = ["signoff/alkes_mms.limits.toml", "flow/alkes_mms/bumps.toml"]
 design = "design.json"
 patience = 4
 
@@ -40,6 +41,11 @@ model = ["models/fakeram_256x128.sv"]
 [[macro]]
 name = "fakeram_256x64"
 model = ["models/fakeram_256x64.sv"]
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where a top chain passes from the APB root to the core root, clocked by the APB root and open while it is low"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

@@ -19,7 +19,7 @@ def bump_array(args):
         row = 0
         y = args.y0
         while y <= args.height - args.pad / 2:
-            net = "VDD" if column % 2 == 0 else "VSS"
+            net = "VDD" if (column + row) % 2 == 0 else "VSS"
             bumps.append((net, column, row, x, y))
             row += 1
             y += args.pitch
@@ -28,12 +28,13 @@ def bump_array(args):
     return bumps
 
 
-def pad_points(args, x, y):
-    # Feed each bump over its pad: every M9 strap under the pad, at three heights.
-    first = x - (args.straps - 1) / 2 * args.strap_step
-    xs = [first + index * args.strap_step for index in range(args.straps)]
-    reach = args.pad / 2 - 2
-    ys = [y - reach, y, y + reach]
+def pad_points(args, net, x, y):
+    # Feed each bump over its pad: along its own rail's M9 strap, every 2.5 um over the
+    # pad's length. VDD lies west of the column centre, VSS east.
+    side = -1 if net == "VDD" else 1
+    xs = [x + side * (args.strap_width + args.strap_spacing) / 2]
+    steps = int(args.pad // 2.5)
+    ys = [y - args.pad / 2 + index * args.pad / steps for index in range(steps + 1)]
     return [(px, py) for px in xs for py in ys]
 
 
@@ -41,9 +42,9 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--die-area", required=True, help="die as 'x0 y0 x1 y1' in um")
     parser.add_argument("--pitch", type=float, default=50.0)
-    parser.add_argument("--pad", type=float, default=16.0)
-    parser.add_argument("--straps", type=int, default=4)
-    parser.add_argument("--strap-step", type=float, default=4.0)
+    parser.add_argument("--pad", type=float, default=25.0)
+    parser.add_argument("--strap-width", type=float, default=4.0)
+    parser.add_argument("--strap-spacing", type=float, default=1.0)
     parser.add_argument("--layer", default="M9")
     parser.add_argument("--csv", help="also write the bump list here")
     parser.add_argument("--output", required=True, help="TOML fragment for [power]")
@@ -56,13 +57,13 @@ def main():
     if not bumps:
         sys.exit("no bump fits the die")
 
-    lines = [f"# {len(bumps)} bumps at {args.pitch:g} um, {args.straps} {args.layer} straps under each "
-             f"{args.pad:g} um pad, written by flow/alkes_mms/bumps.py", "[power]"]
+    lines = [f"# {len(bumps)} bumps at {args.pitch:g} um, each fed over its {args.pad:g} um pad on its "
+             f"{args.strap_width:g} um {args.layer} strap, written by flow/alkes_mms/bumps.py", "[power]"]
     for net in ("VDD", "VSS"):
         points = []
         for bump_net, _, _, x, y in bumps:
             if bump_net == net:
-                points += pad_points(args, x, y)
+                points += pad_points(args, net, x, y)
         body = ",\n  ".join(f'["{args.layer}", {px:.3f}, {py:.3f}]' for px, py in points)
         lines.append(f"sources.{net} = [\n  {body},\n]")
     with open(args.output, "w") as out:
@@ -78,7 +79,7 @@ def main():
     rows = max(bump[2] for bump in bumps) + 1
     vdd = sum(1 for bump in bumps if bump[0] == "VDD")
     print(f"bumps: {columns} x {rows}, {vdd} VDD and {len(bumps) - vdd} VSS, "
-          f"{len(pad_points(args, 0, 0))} feed points each, written to {args.output}")
+          f"{len(pad_points(args, 'VDD', 0, 0))} feed points each, written to {args.output}")
 
 
 if __name__ == "__main__":

@@ -10,6 +10,7 @@ export PLATFORM        = asap7
 # slice views, written from the slice flow's database by top-abstract
 export SLICE_VIEWS ?= $(WORK_HOME)/slice_views
 export SLICE_CORNER ?= slow
+export SLICE_GDS ?= $(ALKES_ROOT)/build/flow/alkes_slice/results/asap7/alkes_slice/base/6_final.gds
 
 # synthesis
 export SYNTH_HDL_FRONTEND = slang
@@ -25,6 +26,12 @@ export SDC_FILE           = $(ALKES_ROOT)/constraints/alkes_mms.sdc
 export ADDITIONAL_LEFS    = $(SLICE_VIEWS)/alkes_slice.lef
 export ADDITIONAL_LIBS    = $(SLICE_VIEWS)/alkes_slice_$(SLICE_CORNER).lib
 export CORNER             = WC
+
+# Synthesis maps at the slow corner. Later stages time slow and fast together, each with
+# the slice view of its own corner.
+export CORNERS            = slow fast
+export SLOW_LIB_FILES     = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/alkes_slice_slow.lib
+export FAST_LIB_FILES     = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/alkes_slice_fast.lib
 export LAYER_PARASITICS_FILE = $(ALKES_FLOW)/layer_rc.tcl
 export ASAP7_USE_VT       = LVT RVT SLVT
 export ADDER_MAP_FILE    :=
@@ -46,9 +53,14 @@ export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export PDN_TCL           = $(ALKES_FLOW)/pdn.tcl
 
-# power bumps: 50 um array centred on the die, 16 um pads
+# scan: every flop becomes a scan flop after the floorplan, and the chains are stitched
+# by location after global placement
+export POST_FLOORPLAN_TCL = $(ALKES_ROOT)/flow/scan/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(ALKES_FLOW)/scan_stitch.tcl
+
+# power bumps: 50 um array centred on the die, 25 um pads
 export BUMP_PITCH        = 50
-export BUMP_PAD          = 16
+export BUMP_PAD          = 25
 
 # placement
 export FLOW_TEST_PINS_FREE = 1
@@ -56,11 +68,35 @@ export PLACE_DENSITY     = 0.55
 export PRE_GLOBAL_PLACE_TCL = $(ALKES_FLOW)/place_hooks.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# The detailed placement optimizer ignores regions and moved 21 cells out of the
+# ingress fence, which the placement check then rejects.
+export ENABLE_DPO        = 0
 
-# routing: the top owns M2 to M7, and its clock M5 to M7
+# clock tree: SLVT buffers only, so the flops keep their own Vt, below a trunk placed by
+# script. The SDC is read again once the tree is built, before timing repair.
+export CTS_BUF_LIST      = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
+export PRE_CTS_TCL       = $(ALKES_FLOW)/cts_pre.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL       = $(ALKES_FLOW)/cts_post.tcl
+export TOP_SDC_FILE       = $(SDC_FILE)
+
+# timing repair
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 15
+export SKIP_REPORT_METRICS = 1
+
+# routing: the top owns M2 to M7. Its clock may use M4 as well as M5 to M7, because M6
+# is the only horizontal layer above M4 and the clock nets at the spine centre overflowed it.
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
-export MIN_CLK_ROUTING_LAYER = M5
+export MIN_CLK_ROUTING_LAYER = M4
+export PRE_GLOBAL_ROUTE_TCL  = $(ALKES_FLOW)/route_pre.tcl
+# About 80 overflows around the ingress fence stayed after 15 iterations, and are left
+# to the detailed router. Repair after global routing is skipped, because its incremental
+# reroute of that congestion had not ended after 7 minutes. Timing is repaired after the tree.
+export GLOBAL_ROUTE_ARGS     = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+export SKIP_INCREMENTAL_REPAIR = 1
 
-# clock tree: SLVT buffers only, so the flops keep their own Vt
-export CTS_BUF_LIST      = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
+# layout: the slices come from the slice flow's GDS, which leaves its SRAMs empty
+export ADDITIONAL_GDS     = $(SLICE_GDS)
+export GDS_ALLOW_EMPTY    = fake.*

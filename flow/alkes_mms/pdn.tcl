@@ -27,18 +27,22 @@ foreach size [list [ord::dbu_to_microns [$die dx]] [ord::dbu_to_microns [$die dy
 }
 lassign $bump_origin bump_x0 bump_y0
 
-# Add M8 pairs every quarter bump pitch, one pair centred on each bump row.
-# Each command places its nets in the order given, the first on the offset.
+# Add M8 pairs every quarter bump pitch, one pair centred on each bump row. The first
+# net of each command is centred on the offset and the second one width and spacing on.
+set m8_width 2.0
+set m8_spacing 1.0
 set m8_pitch [expr {$bump_pitch / 4.0}]
-add_pdn_stripe -grid top -layer M8 -nets {VDD VSS} -width 1.6 -spacing 2.0 -pitch $m8_pitch \
-  -offset [expr {fmod($bump_y0 - 1.8, $m8_pitch)}]
+set m8_step [expr {$m8_width + $m8_spacing}]
+add_pdn_stripe -grid top -layer M8 -nets {VDD VSS} -width $m8_width -spacing $m8_spacing \
+  -pitch $m8_pitch -offset [expr {fmod($bump_y0 - $m8_step / 2.0, $m8_pitch)}]
 
-# Add four M9 straps under each bump, with VDD and VSS bump columns alternating.
-# Straps closer than 4 um apart are dropped by pdngen.
-for {set strap 0} {$strap < 4} {incr strap} {
-  add_pdn_stripe -grid top -layer M9 -nets {VDD VSS} -width 1.6 -spacing [expr {$bump_pitch - 1.6}] \
-    -pitch [expr {2 * $bump_pitch}] -offset [expr {$bump_x0 + ($strap - 1.5) * 4.0}]
-}
+# Add an M9 pair through every bump column, VDD west of the column centre and VSS east
+# of it, so that both rails pass under every pad of the checkerboard
+set m9_width 4.0
+set m9_spacing 1.0
+set m9_step [expr {$m9_width + $m9_spacing}]
+add_pdn_stripe -grid top -layer M9 -nets {VDD VSS} -width $m9_width -spacing $m9_spacing \
+  -pitch $bump_pitch -offset [expr {$bump_x0 - $m9_step / 2.0}]
 
 # Connect the layers; V6 and V8 arrays need a wider cut pitch than pdngen's own
 add_pdn_connect -grid top -layers {M1 M2}

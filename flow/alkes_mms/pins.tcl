@@ -83,7 +83,7 @@ set west_of_clock [concat rst_n apb_presetn apb_pclk apb_psel apb_penable apb_pw
   [ports_matching apb_pwdata*]]
 set east_of_clock [concat scan_mode scan_en apb_pready apb_pslverr \
   [ports_matching apb_prdata*]]
-for {set chain 64} {$chain < 72} {incr chain} {
+for {set chain 64} {$chain < 73} {incr chain} {
   lappend east_of_clock "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
 place_pin_row $west_of_clock south [expr {$die_centre - 0.096}] -0.096 {M3 M5}

@@ -20,11 +20,29 @@ puts "Writing $corner views from $database"
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $database
+
+# Read the constraints without port drivers, which write_timing_model would count into every arc.
+# With a tree, the clocks are propagated, as in the slice flow after its tree.
+set has_tree [regexp {(4_cts|5_route|6_final)\.odb$} $database]
+set ::clock_tree_built $has_tree
 set ::env(SIGNOFF_MODE) func
+set ::env(SLICE_VIEW_NO_DRIVERS) 1
 read_sdc $::env(SLICE_SDC)
 
-# Drop the port drivers, which write_timing_model would count into every arc
-set_drive 0 [all_inputs]
+# Give the model the slice's wire delays: extracted once routed, estimated before
+source $::env(LAYER_PARASITICS_FILE)
+set spef [file rootname $database].spef
+if {[file exists $spef]} {
+  read_spef $spef
+  puts "Parasitics read from $spef"
+} elseif {[string match *5_route* $database] || [string match *6_final* $database]} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  puts "Parasitics extracted with $::env(RCX_RULES)"
+} elseif {![string match *2_floorplan* $database]} {
+  estimate_parasitics -placement
+  puts "Parasitics estimated from the placement"
+}
 
 file mkdir $::env(SLICE_VIEWS)
 if {$corner eq "slow"} {
@@ -35,8 +53,7 @@ write_timing_model -library_name alkes_slice_$corner $view
 
 # Before the slice has a clock tree, its bare clock net reads as over 1 ns of latency and
 # 1.5 pF on the pin. Give such a model the planned insertion and one buffer's load instead.
-if {![string match *4_cts* $database] && ![string match *5_route* $database]
-    && ![string match *6_final* $database]} {
+if {!$has_tree} {
   set planned_insertion 300
   set buffer_load 1.0
   set channel [open $view r]
