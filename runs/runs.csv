@@ -13,6 +13,7 @@ alkes_mms,grt-5,global route,-38.5,-372.7,-32.6,0,,,2026-12-23
 alkes_slice,route-2,GDS and sign-off,17.3,0,3.7,0,0,3693,2026-12-23
 alkes_slice,route-3,GDS,22.4,0,4.0,0,0,3710,2026-12-24
 alkes_slice,route-4,GDS,2.4,0,4.0,0,1,3714,2026-12-24
+alkes_slice,route-5,GDS and slew ECO,19.5,0,3.5,0,0,3698,2026-12-24
 alkes_mms,grt-6,global route,-95.0,-867.4,0.3,0,,,2026-12-23
 alkes_mms,cts-1,clock tree,0.3,0.0,15.0,,,,2026-12-23
 alkes_mms,route-1,global route (stopped: not converged),,,,,,,2026-12-24
@@ -20,3 +21,4 @@ alkes_mms,cts-t2,clock tree,0.4,0.0,15.0,,,,2026-12-24
 alkes_mms,route-3,global route,-255.9,-3474.4,-86.6,85,,,2026-12-24
 alkes_mms,route-3-drt,detailed route first pass (stopped),,,,,12031,,2026-12-24
 alkes_mms,final-1,GDS without detailed route,-255.9,-3474.4,-86.6,85,,,2026-12-24
+alkes_slice,route-6,GDS and sign-off (SIGNOFF PASS),12.7,0,4.0,0,0,3700,2026-12-24

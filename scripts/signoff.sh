@@ -25,7 +25,7 @@ step() {
 }
 
 # build both levels; a level that fails to build stops everything after it
-step slice_layout make slice-final SLICE_NUM_CORES="$threads"
+step slice_layout make slice-eco SLICE_NUM_CORES="$threads"
 step slice_views make top-views NUM_CORES="$threads"
 step top_layout make top-final NUM_CORES="$threads"
 if [ "$failed" -ne 0 ]; then

@@ -12,6 +12,7 @@ foreach inst [$block getInsts] {
   }
 }
 set sram_pins [dict create]
+set buffer_targets [dict create]
 foreach entry $::slice_sram_clock_pins {
   dict lappend sram_pins [lindex $entry 0] [lindex $entry 1]
 }
@@ -31,14 +32,24 @@ dict for {inst_name pin_names} $sram_pins {
     }
   }
 
-  # add the SRAM's own buffer beside its clock pin
+  # Add the SRAM's own buffer 2 um in front of its clock pin. At the pin it stands at a row
+  # end, beyond the last M5 strap, and its current dropped 2.8 mV along the thin rails
+  # against the 2.1 mV limit.
   set parent_net [[$nearest findITerm A] getNet]
   set name "clkbuf_sram_[regsub -all {\.} [string map {.u_macro {}} $inst_name] _]"
   set buffer [odb::dbInst_create $block [$nearest getMaster] $name]
-  if {$pin_x <= [[$sram getBBox] xMin]} {
-    set pin_x [expr {$pin_x - [[$nearest getMaster] getWidth]}]
+  set sram_box [$sram getBBox]
+  set buffer_width [[$nearest getMaster] getWidth]
+  set buffer_offset [ord::microns_to_dbu 2.0]
+  if {$pin_x < ([$sram_box xMin] + [$sram_box xMax]) / 2} {
+    set at_pin_x [expr {[$sram_box xMin] - $buffer_width}]
+    set target_x [expr {$at_pin_x - $buffer_offset}]
+  } else {
+    set at_pin_x [$sram_box xMax]
+    set target_x [expr {$at_pin_x + $buffer_offset}]
   }
-  $buffer setLocation $pin_x $pin_y
+  dict set buffer_targets $name [list $target_x $at_pin_x $pin_y]
+  $buffer setLocation $target_x $pin_y
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block "${name}_net"]
   $net setSigType CLOCK
@@ -52,6 +63,30 @@ dict for {inst_name pin_names} $sram_pins {
 }
 global_connect
 detailed_placement
+
+# Where the rows in front of an SRAM are full, the legaliser can carry its buffer far
+# away. Such a buffer goes back to the SRAM's pin.
+set moved_back 0
+dict for {name target} $buffer_targets {
+  lassign $target target_x at_pin_x pin_y
+  set buffer [$block findInst $name]
+  lassign [$buffer getLocation] x y
+  if {abs($x - $target_x) + abs($y - $pin_y) > [ord::microns_to_dbu 2.0]} {
+    $buffer setPlacementStatus PLACED
+    $buffer setLocation $at_pin_x $pin_y
+    incr moved_back
+    puts "clock tree: $name went back to its SRAM's pin"
+  }
+}
+if {$moved_back > 0} {
+  detailed_placement
+}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_sram_* [$inst getName]]} {
+    lassign [$inst getLocation] x y
+    puts [format "clock tree: %s placed at %.2f %.2f" [$inst getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  }
+}
 
 # Read the constraints again now that the tree is built, so that port delays count from
 # the mean clock arrival at the registers.

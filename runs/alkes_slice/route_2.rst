@@ -121,3 +121,51 @@ channel were legalised 20 um and more away, to the top row, so that run was
 stopped at the clock tree. The buffers stay at their pins. Instead the SRAM
 grid's halo shrinks from 1 um to 0.1 um, so that the core's M5 straps run past
 the rows' ends beside each SRAM (route-5).
+
+Route-5 and route-6: straps to the SRAM edges, buffers off the row ends
+-----------------------------------------------------------------------
+
+Route-5 (variant ``ir5``) ran from the floorplan with the SRAM grid's halo at
+0.1 um and routed with no violation. The new strap pairs stand beside each
+SRAM, but past the ends of the rows, which stop 1 um from the macro, so they
+take no rail vias there. The drop barely moved (0.313% VDD, 0.406% VSS, same
+buffer), and 17 pins of one BUFx10 net of 89 loads read up to 326.7 ps of
+slew at FF. The slew ECO (``make slice-eco``) gives the drivers of nets over
+300 ps their SLVT twin; on route-5 it swapped that one BUFx10.
+
+Route-6 (variant ``ir6``, now ``base``) kept route-5's floorplan and placement
+and placed each SRAM clock buffer 2 um in front of its pin, over the last
+strap pair of its row. A buffer that the legaliser would carry more than 2 um
+goes back to the pin; none did. Routing ended with no violation, and the ECO
+found no pin over 300 ps.
+
+``signoff run signoff/alkes_slice.toml --record`` then gave
+``SIGNOFF PASS alkes_slice: 27 passed`` (``signoff_final.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-2
+     - route-6
+   * - setup slack, func at SS
+     - +17.3 ps
+     - +12.7 ps
+   * - hold slack, func and shift at FF
+     - +3.7 ps
+     - +4.0 ps
+   * - clock skew (sign-off)
+     - 46.7 ps
+     - 37.9 ps
+   * - IR drop, worst rail
+     - 0.620%
+     - 0.262% (1.84 mV)
+   * - shift IR drop (``make shift-ir-slice``, 28.96 mW)
+     - 0.064%
+     - 0.068%
+   * - power, workload
+     - 69.6 mW
+     - 69.8 mW
+
+DRC ran on 50 of the 247 windows that the deck draws; 27,057 markers lie in
+rules that stock blocks break too and are not judged.

@@ -1,0 +1,15 @@
+name,figure,value
+alkes_slice,bench_bytes_per_cycle,32
+alkes_slice,bench_cycles,13506
+alkes_slice,cell_area_um2,3700.33
+alkes_slice,core_area_um2,22274.6
+alkes_slice,die_area_um2,22937.7
+alkes_slice,excepted_endpoints,0
+alkes_slice,exceptions,1
+alkes_slice,hold_slack_ns,0.003981
+alkes_slice,period_ns,1
+alkes_slice,power_mw,69.7685
+alkes_slice,setup_slack_ns,0.012735
+alkes_slice,synth_cells,22767
+alkes_slice,timed_endpoints,28046
+alkes_slice,wire_length_um,282509
