@@ -15,12 +15,12 @@ mode = "shift"
 from_ns = "shift_from_ns"
 to_ns = "shift_to_ns"
 
-# Give each slice copy its power from the slice's own shift run (make shift-ir-slice, 28.94 mW),
+# Give each slice copy its power from the slice's own shift run (make shift-ir-slice, 28.96 mW on route-6),
 # since a hardened block otherwise counts with its functional run. That figure keeps the
 # 22.5 mW that the slice's limits give its SRAMs, which draw far less in shift with their chip
 # enables held off.
 [power.macro_mw]
-alkes_slice = 28.94
+alkes_slice = 28.96
 
 [[mode]]
 name = "func"
