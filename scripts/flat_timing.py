@@ -54,9 +54,15 @@ def require_tools(names):
         raise CannotRun("FLOW_HOME is not set")
 
 
+def say(line):
+    """Print a whole line at once, since sessions report from several threads."""
+    sys.stdout.write(line + "\n")
+    sys.stdout.flush()
+
+
 def run_session(tag, command, env, log_path, timeout, prefix):
     """Run one tool session under a time limit and return its problems."""
-    print(f"{prefix}: start {tag}", flush=True)
+    say(f"{prefix}: start {tag}")
     start = time.time()
     with open(log_path, "w") as log:
         try:
@@ -75,7 +81,7 @@ def run_session(tag, command, env, log_path, timeout, prefix):
         problems.append(f"exited with status {status}")
     problems += tool_messages(log_path)
     state = "failed" if problems else "finished"
-    print(f"{prefix}: {tag} {state} in {seconds:.0f} s", flush=True)
+    say(f"{prefix}: {tag} {state} in {seconds:.0f} s")
     return problems, seconds
 
 
