@@ -94,8 +94,11 @@ if {[llength $typical_only] > 0} {
   set_timing_derate -late 1.10 -cell_delay $typical_only
 }
 
-# drivers and loads of the neighbours
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# drivers and loads of the neighbours. The hand-off timing views are written without
+# drivers, because the timing model would count a driver's delay into every arc.
+if {![info exists ::env(HANDOFF_NO_DRIVERS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl

@@ -141,7 +141,8 @@ Findings
      - minor
      - The plan counts them by interface (1,013 east of the lookup and
        decision units), checks the count against the placed top's routing
-       demand, and derives the spine height, 39.96 um, from it.
+       demand, and derives the spine height from it (48.06 um, raised from
+       39.96 um once a routed top showed the congestion after repair).
      - global-route overflow in the spine is zero (met in the top's third
        global route)
    * - R15

@@ -1,7 +1,7 @@
 Alkes-MMS integration notes
 ===========================
 
-Alkes-MMS is a hard block of 791.96 x 307.28 um in ASAP7 that selects, for
+Alkes-MMS is a hard block of 791.96 x 315.38 um in ASAP7 that selects, for
 every 16 KiB block of a backup stream, between local LZ, long-range and dedup
 coding, and emits one 64-bit decision per block. It runs on one core clock at
 1.0 GHz and one APB clock at 100 MHz, and is powered from bumps over its whole
@@ -15,7 +15,7 @@ Ports
 -----
 
 Coordinates are from the block's lower left corner. The spine band, where the
-west and east pins sit, runs from y = 133.66 to 173.62 um. Every port is
+west and east pins sit, runs from y = 133.66 to 181.72 um. Every port is
 assumed to be driven by a BUFx4 and to see a load of 10 fF.
 
 .. list-table::
@@ -195,17 +195,17 @@ over its whole area, VDD and VSS alternating in a checkerboard.
    * - Item
      - Value
    * - bump sites
-     - x = 37.88 + 50 ``i`` um (``i`` from 0 to 14), y = 25.94 + 50 ``j`` um
+     - x = 20.98 + 50 ``i`` um (``i`` from 0 to 15), y = 32.69 + 50 ``j`` um
        (``j`` from 0 to 5)
    * - nets
-     - VDD where ``i + j`` is even, VSS where it is odd, 45 each
+     - VDD where ``i + j`` is even, VSS where it is odd, 48 each
    * - block pins
      - an M9 rectangle of 4.0 x 25 um under each bump, on the strap of its
        net
    * - peak power (estimate)
      - 250 to 290 mW, of which 180 mW is SRAM
    * - current per bump (estimate)
-     - 9.2 mA at 290 mW
+     - 8.6 mA at 290 mW
    * - static IR inside the block
      - at most 3% per rail at 1.25 times peak power
 

@@ -313,12 +313,12 @@ port edge of every slice faces the spine.
    * - channels
      - 10 um between slices and at the die edges
    * - spine
-     - full width, 39.96 um (148 rows), from y = 133.66 to 173.62 um with
+     - full width, 48.06 um (178 rows), from y = 133.66 to 181.72 um with
        the slice as built
    * - die
-     - 791.96 x 307.28 um with the slice as built (185.49 x 123.66 um)
+     - 791.96 x 315.38 um with the slice as built (185.49 x 123.66 um)
    * - slice origins
-     - x = 10 + 195.49 ``c`` um, north row at y = 173.62 um in R0, south row
+     - x = 10 + 195.49 ``c`` um, north row at y = 181.72 um in R0, south row
        at y = 10 um in MX, snapped to the placement grid by the floorplan
        script
    * - spine order
@@ -461,8 +461,8 @@ Die outline
 The die follows the slice as built, 185.49 x 123.66 um, which is its core of
 183.33 x 121.50 um with 1.08 um all round. The width is 4 x 185.49 + 3 x 10 +
 2 x 10 = 791.96 um, for four slices, three channels and two edge channels. The
-height is 2 x 123.66 + 39.96 + 2 x 10 = 307.28 um, for two slices, the spine
-and two edge channels.
+height is 2 x 123.66 + 48.06 + 2 x 10 = 315.38 um, for two slices, the spine
+and two edge channels. The die is 0.2498 mm\ :sup:`2`.
 
 Spine wires and height
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -560,9 +560,13 @@ On a 30 um spine the router needed 1,220 tracks at that cut (1,169 usable and
 53 of overflow), so the spine needs at least 1,220 / 39.2 = 31.1 um. The clock
 tree, hold buffers at the slice ports and timing repair add cells and local
 wires after placement (8 to 24% of cell area on ASAP7), so the spine is sized
-for 1.25 x 1,220 = 1,525 tracks, or 38.9 um. That rounds up to 148 rows,
-39.96 um, where the placed demand fills 1,220 / 1,566 = 78% of the usable
-tracks.
+for 1.25 x 1,220 = 1,525 tracks, or 38.9 um, which first gave 148 rows
+(39.96 um). A top routed at that height, with its clock tree, hold buffers and
+repair, left 85 overflows after global routing and 12,031 violations after
+the detailed router's first pass, most of them where the 262 ingress wires
+meet the skid buffer and beside the lookup and decision units. The spine
+therefore has 178 rows (48.06 um), where the placed demand fills
+1,220 / 1,884 = 65% of the usable tracks.
 
 No top wire crosses a slice. The slice's abstract obstructs M1 to M6 over its
 whole area, and the global router then gives M7 over the slice no capacity
@@ -688,8 +692,8 @@ computed.
      - upper figure
      - 290 mW
    * - power density
-     - 290 mW / (791.96 x 307.28 um)
-     - 1.19 W/mm\ :sup:`2`
+     - 290 mW / (791.96 x 315.38 um)
+     - 1.16 W/mm\ :sup:`2`
    * - current per rail
      - 290 mW / 0.7 V
      - 414 mA
@@ -701,8 +705,8 @@ computed.
      - 8.6 mA
 
 Load current enters the M8 straps through the via stacks. Each M8 strap
-serves a 50 um stripe, so it takes ``J`` = 1.19 W/mm\ :sup:`2` x 50 um / 0.7 V
-= 85.0 uA per um. Along an M8 strap the bumps of one rail stand 100 um apart
+serves a 50 um stripe, so it takes ``J`` = 1.16 W/mm\ :sup:`2` x 50 um / 0.7 V
+= 82.9 uA per um. Along an M8 strap the bumps of one rail stand 100 um apart
 and feed it where it crosses their M9 strap. Halfway between them, under a
 bump of the other rail, the M8 strap crosses an M9 strap that leads 50 um up
 and 50 um down to bumps of its own rail, fed over their 25 um pads. M8 and M9
@@ -718,7 +722,7 @@ are taken at 0.4 ohm per square, the sheet resistance of M7 (12.5 ohm/um at
    * - M8 strap alone, drop halfway
      - ``J`` x 0.4 x 100\ :sup:`2` / (8 ``w8``), with ``w8`` = 2.0 um, the
        widest that M8 allows
-     - 21.3 mV
+     - 20.7 mV
    * - M9 branch at that point
      - two branches of 50 - 12.5 = 37.5 um in parallel, 18.75 um of strap,
        against 25 um of M8 strap seen there
@@ -728,18 +732,18 @@ are taken at 0.4 ohm per square, the sheet resistance of M7 (12.5 ohm/um at
        grid
      - 7 mV of 14.7 mV
    * - ``w9`` needed
-     - 21.3 / 7 = 3.04 = 1 + 1.33 ``w9`` / 2.0
-     - 3.1 um, so 4.0 um
+     - 20.7 / 7 = 2.96 = 1 + 1.33 ``w9`` / 2.0
+     - 2.9 um, so 4.0 um
    * - drop with ``w8`` = 2.0 um and ``w9`` = 4.0 um
-     - 21.3 / 3.67
-     - 5.8 mV
+     - 20.7 / 3.67
+     - 5.6 mV
    * - the same, each bump fed at one point
-     - branches of 50 um, 21.3 / 3.0
-     - 7.1 mV
+     - branches of 50 um, 20.7 / 3.0
+     - 6.9 mV
 
 The three M8 pairs between bump rows are left out of these steps, which keeps
 the figures on the safe side. With ``w9`` at 2.0 um the straps would drop
-9.1 mV. Fed at a point, each bump
+8.9 mV. Fed at a point, each bump
 also crowds 8.6 mA into a few microns of strap, which the pad-area feed avoids.
 Shift runs at a tenth of the clock rate with the SRAMs held off, so its power
 is far below the functional peak (estimate), and the same grid and split

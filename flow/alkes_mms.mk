@@ -8,7 +8,7 @@ TOP_REPORTS     = $(TOP_WORK)/reports/asap7/alkes_mms/base
 TOP_RUNS       ?= $(CURDIR)/runs/alkes_mms
 SLICE_WORK     ?= $(CURDIR)/build/flow/alkes_slice
 SLICE_CONFIG   ?= $(CURDIR)/flow/alkes_slice/config.mk
-NUM_CORES      := 6
+NUM_CORES      := 12
 TOP_SETTING     = $(shell sed -n 's/^export $(1) *= *//p' $(TOP_CONFIG))
 SEED           ?= 1
 SPINE_ROUTE_ITERATIONS ?= 50

@@ -24,10 +24,12 @@ step() {
   fi
 }
 
-# build both levels; a level that fails to build stops everything after it
-step slice_layout make slice-eco SLICE_NUM_CORES="$threads"
-step slice_views make top-views NUM_CORES="$threads"
-step top_layout make top-final NUM_CORES="$threads"
+# Build both levels, each at its own pinned thread count (6 for the slice, 12 for the
+# top), so that the databases repeat the recorded runs. A level that fails to build
+# stops everything after it.
+step slice_layout make slice-eco
+step slice_views make top-views
+step top_layout make top-final
 if [ "$failed" -ne 0 ]; then
   printf '%s\n' "${results[@]}"
   echo "signoff: a level did not build"

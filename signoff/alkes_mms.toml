@@ -59,3 +59,21 @@ scheme = "reset"
 from = ["rst_n", "apb_presetn"]
 modes = ["func"]
 reason = "asynchronous reset pins, each synchronized by two flops in its own domain"
+
+# APB request and acknowledge toggles
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request", "u_apb.acknowledge"]
+reason = "request and acknowledge toggles of the APB handshake, each through a two-flop synchronizer of the receiving clock"
+
+# APB access held while the request toggle crosses
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.hold_address", "u_apb.hold_write", "u_apb.hold_wdata", "u_apb.hold_strobe"]
+reason = "captured before the request toggle rises and held until the acknowledge returns, so the core reads them only once the synchronized request is up"
+
+# core response held while the acknowledge toggle crosses
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.response_error", "u_apb.response_data"]
+reason = "written before the acknowledge toggle changes and held until the next request, so the APB side loads them only once the synchronized acknowledge is up"

@@ -39,9 +39,9 @@ export SYNTH_ARGS         = -noabc
 export ABC_AREA           = 0
 
 # floorplan: slices in two rows of four with 10 um channels between them and at the
-# die edges, and a spine of 148 rows between the rows. The die follows the slice outline.
+# die edges, and a spine of 178 rows between the rows. The die follows the slice outline.
 export SLICE_CHANNEL     = 10
-export SPINE_HEIGHT      = 39.96
+export SPINE_HEIGHT      = 48.06
 SLICE_SIZE              := $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(SLICE_VIEWS)/alkes_slice.lef)
 $(if $(SLICE_SIZE),,$(error no slice outline in $(SLICE_VIEWS)/alkes_slice.lef, run make top-views))
 export DIE_AREA         := $(shell echo $(SLICE_SIZE) | awk -v channel=$(SLICE_CHANNEL) -v spine=$(SPINE_HEIGHT) \
@@ -64,7 +64,7 @@ export BUMP_PAD          = 25
 
 # placement
 export FLOW_TEST_PINS_FREE = 1
-export PLACE_DENSITY     = 0.55
+export PLACE_DENSITY     = 0.45
 export PRE_GLOBAL_PLACE_TCL = $(ALKES_FLOW)/place_hooks.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
@@ -74,13 +74,24 @@ export ENABLE_DPO        = 0
 
 # clock tree: SLVT buffers only, so the flops keep their own Vt, below a trunk placed by
 # script. The SDC is read again once the tree is built, before timing repair.
-export CTS_BUF_LIST      = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
+export CTS_BUF_LIST      = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
+# The clock gates are the tree builder's macro sinks. Its default clusters them across
+# 371 um, which drew each gate's input from a leaf far along the spine, so they are
+# clustered within 50 um, the size of a fenced column bank. Buffers 150 um apart and up to
+# BUFx24 cut the register tree from nine levels to six: the top's registers arrived at
+# 533 to 639 ps after placement at SS, against 663 to 787 with the defaults.
+export CTS_ARGS          = -sink_clustering_enable -repair_clock_nets \
+                           -buf_list "BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL $(CTS_BUF_LIST)" \
+                           -macro_clustering_max_diameter 50 -macro_clustering_size 4 \
+                           -distance_between_buffers 150 -sink_clustering_size 30
 export PRE_CTS_TCL       = $(ALKES_FLOW)/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL       = $(ALKES_FLOW)/cts_post.tcl
 export TOP_SDC_FILE       = $(SDC_FILE)
 
-# timing repair
+# timing repair, with the slice's margins on slew and capacitance
+export SLEW_MARGIN        = 20
+export CAP_MARGIN         = 20
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 15
 export SKIP_REPORT_METRICS = 1
@@ -91,11 +102,10 @@ export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
 export PRE_GLOBAL_ROUTE_TCL  = $(ALKES_FLOW)/route_pre.tcl
-# About 80 overflows around the ingress fence stayed after 15 iterations, and are left
-# to the detailed router. Repair after global routing is skipped, because its incremental
-# reroute of that congestion had not ended after 7 minutes. Timing is repaired after the tree.
-export GLOBAL_ROUTE_ARGS     = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
-export SKIP_INCREMENTAL_REPAIR = 1
+# The top's own global route step repairs on the routed wires and passes -allow_congestion
+# to each reroute, which the stock step leaves out (GRT-0116).
+export GLOBAL_ROUTE_ARGS     = -congestion_iterations 30 -congestion_report_iter_step 10 -allow_congestion -verbose
+export SKIP_INCREMENTAL_REPAIR = 0
 
 # layout: the slices come from the slice flow's GDS, which leaves its SRAMs empty
 export ADDITIONAL_GDS     = $(SLICE_GDS)

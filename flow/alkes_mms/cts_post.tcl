@@ -8,6 +8,61 @@ estimate_parasitics -placement
 report_clock_skew
 report_clock_latency
 
+# Return the mean late arrival at the register clock pins of a clock, slices left out.
+proc mean_register_arrival {clock_name} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock [get_clocks $clock_name] -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq "alkes_slice"} {
+      continue
+    }
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$total / $count}]
+}
+
+# Delay the APB root's tree to the core root's. Both roots take scan_clk0 in shift and
+# capture, side by side, so every path between the APB and core registers sees the
+# difference between their trees as skew. The core tree is balanced to the slices and
+# runs several hundred ps deeper than the APB tree, which broke shift hold by 486 ps.
+# The roots are found by name, since the trunk's repeaters now stand between them and
+# the clock pins.
+set core_root [[ord::get_db_block] findInst u_reset_test.u_core_clock_mux.u_mux]
+set apb_root [[ord::get_db_block] findInst u_reset_test.u_apb_clock_mux.u_mux]
+if {$core_root eq "NULL" || $apb_root eq "NULL"} {
+  error "core or APB clock root not found"
+}
+set core_out [get_pins [$core_root getName]/Y]
+set apb_out [get_pins [$apb_root getName]/Y]
+set apb_box [$apb_root getBBox]
+set apb_x [ord::dbu_to_microns [$apb_box xMin]]
+set apb_y [ord::dbu_to_microns [$apb_box yMin]]
+
+# Hold scan_mode at 0 while measuring. The flow leaves it free, and the scan clock ports'
+# input delays would then reach the clock pins as data arrivals through the muxes.
+set_case_analysis 0 [get_ports scan_mode]
+set core_depth [expr {[mean_register_arrival clk] - [get_property $core_out arrival_max_rise]}]
+
+# Add one SLVT buffer at a time after the APB root until its tree is as deep
+set delay_count 0
+while {1} {
+  set apb_depth [expr {[mean_register_arrival apb_pclk] - [get_property $apb_out arrival_max_rise]}]
+  if {$apb_depth >= $core_depth - 10.0 || $delay_count >= 40} {
+    break
+  }
+  set apb_net [get_nets -of_objects $apb_out]
+  set loads [get_pins -of_objects $apb_net -filter "direction == input"]
+  incr delay_count
+  insert_buffer -net [get_name $apb_net] -load_pins $loads -buffer_cell BUFx4_ASAP7_75t_SL \
+    -location [list [expr {$apb_x - 2.0}] [expr {$apb_y + 0.27 * $delay_count}]] \
+    -buffer_name apb_root_delay_$delay_count -net_name apb_root_delay_${delay_count}_out
+  estimate_parasitics -placement
+}
+unset_case_analysis [get_ports scan_mode]
+puts [format "APB root: %d delay buffers, tree %.1f ps below its root against the core's %.1f ps" \
+  $delay_count $apb_depth $core_depth]
+
 # Free the delay cells for hold repair. The platform bars them with every other *xp* cell.
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 

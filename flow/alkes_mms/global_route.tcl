@@ -1,8 +1,8 @@
-# Global route of the top with its congestion allowed
+# Global route of the top, with repair on its parasitics
 
-# The stock global route step reroutes incrementally after power recovery without
-# -allow_congestion, and stops there (GRT-0116) on the congestion that the first route
-# was allowed to keep. This step routes once and leaves the rest to the detailed router.
+# The stock step reroutes incrementally without -allow_congestion, and stopped there
+# (GRT-0116) on congestion that the first route was allowed to keep. This step passes
+# the flag to every reroute, so that the detailed router gets any leftover overflow.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
 source $::env(PRE_GLOBAL_ROUTE_TCL)
@@ -12,8 +12,36 @@ global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::en
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
+puts "global route: before repair"
 report_worst_slack -max
 report_worst_slack -min
+
+# Repair slew, capacitance and timing on the routed wires, one reroute after each
+if {!$::env(SKIP_INCREMENTAL_REPAIR)} {
+  set_dont_use $::env(DONT_USE_CELLS)
+  unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+
+  repair_design_helper
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+
+  estimate_parasitics -global_routing
+  repair_timing_helper
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+
+  check_placement -verbose
+  estimate_parasitics -global_routing
+  puts "global route: after repair"
+  report_worst_slack -max
+  report_worst_slack -min
+}
 
 write_guides $::env(RESULTS_DIR)/route.guide
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb

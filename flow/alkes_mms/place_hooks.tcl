@@ -30,10 +30,64 @@ for {set column 0} {$column < 4} {incr column} {
 # Fix the core and APB roots beside the die centre, where clk enters the spine
 place_fixed [dict get $roots core] [expr {$die_width / 2.0 + 4.0}] $spine_centre
 place_fixed [dict get $roots apb] [expr {$die_width / 2.0 - 4.0}] $spine_centre
+
 dict for {key inst} $roots {
   set box [$inst getBBox]
   puts [format "Clock root %-8s %-50s at %.3f %.3f" $key [$inst getName] \
     [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+}
+
+# Make the clock gates SLVT as well. Each gate stands between the core root and up to 257
+# registers, so its delay is part of the insertion that the slices' registers are balanced to.
+set gates 0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {[regexp {^(ICGx[0-9]+)_ASAP7_75t_[RL]$} $master_name -> size]} {
+    set gate_master [[ord::get_db] findMaster ${size}_ASAP7_75t_SL]
+    if {$gate_master eq "NULL"} {
+      error "no SLVT master for $master_name"
+    }
+    $inst swapMaster $gate_master
+    incr gates
+  }
+}
+puts "Clock gates made SLVT: $gates"
+
+# Return the cell area of a list of instances in um2.
+proc cell_area {insts} {
+  set area 0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+  return $area
+}
+
+# Create an exclusive region over the spine's height for a list of instances. The fence
+# starts at x_start and grows east, or west when direction is -1, until the cells fill
+# the given density of it.
+proc fence_cells {name insts x_start direction density} {
+  set block [ord::get_db_block]
+  set slice_height [ord::dbu_to_microns [[[ord::get_db] findMaster alkes_slice] getHeight]]
+  set die_height [ord::dbu_to_microns [[$block getDieArea] yMax]]
+  set spine_bottom [expr {$::env(SLICE_CHANNEL) + $slice_height}]
+  set bottom [expr {$spine_bottom + 1.0}]
+  set top [expr {$die_height - $spine_bottom - 1.0}]
+  set area [cell_area $insts]
+  set width [expr {max(10.0, $area / $density / ($top - $bottom))}]
+  set x_end [expr {$x_start + $direction * $width}]
+  set left [expr {min($x_start, $x_end)}]
+  set right [expr {max($x_start, $x_end)}]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [ord::microns_to_dbu $left] [ord::microns_to_dbu $bottom] \
+    [ord::microns_to_dbu $right] [ord::microns_to_dbu $top]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $insts {
+    $group addInst $inst
+  }
+  puts [format "Fence %s: %d cells of %.1f um2 in x %.2f to %.2f, y %.2f to %.2f um" \
+    $name [llength $insts] $area $left $right $bottom $top]
 }
 
 # Fence the ingress and distributor registers, and the logic between the in_* pins and
@@ -74,25 +128,23 @@ foreach inst [$block getInsts] {
     dict set fenced $name $inst
   }
 }
-set fenced_area 0
-dict for {name inst} $fenced {
-  set fenced_area [expr {$fenced_area + [ord::dbu_to_microns [[$inst getMaster] getWidth]]
-    * [ord::dbu_to_microns [[$inst getMaster] getHeight]]}]
-}
 
-# Size the fence for half its rows, which leaves room for the scan flops' growth and repair
-set spine_bottom [expr {$channel + [ord::dbu_to_microns [[[ord::get_db] findMaster alkes_slice] getHeight]]}]
-set fence_bottom [expr {$spine_bottom + 1.0}]
-set fence_top [expr {$die_height - $spine_bottom - 1.0}]
-set fence_left 3.0
-set fence_right [expr {$fence_left + max(10.0, 2.0 * $fenced_area / ($fence_top - $fence_bottom))}]
-set region [odb::dbRegion_create $block ingress_fence]
-$region setRegionType EXCLUSIVE
-odb::dbBox_create $region [ord::microns_to_dbu $fence_left] [ord::microns_to_dbu $fence_bottom] \
-  [ord::microns_to_dbu $fence_right] [ord::microns_to_dbu $fence_top]
-set group [odb::dbGroup_create $region ingress_fence]
-dict for {name inst} $fenced {
-  $group addInst $inst
+# Fill the ingress fence to 40%. At 50%, the global route left its overflow around this
+# fence, where the 262 input wires meet the skid buffer.
+fence_cells ingress_fence [dict values $fenced] 3.0 1 0.40
+
+# Fence each column bank just east of its column's clock mux. Its gated registers then
+# sit within a few um of their clock gate. Left free, bank 0's summary registers spread
+# over 316 um of the spine, and their five-level trees set the depth that every other
+# branch, the slices' included, was delayed to.
+for {set column 0} {$column < 4} {incr column} {
+  set insts {}
+  foreach inst [$block getInsts] {
+    if {[string match "u_column_bank_$column.*" [$inst getName]]} {
+      lappend insts $inst
+    }
+  }
+  set mux_box [[dict get $roots column$column] getBBox]
+  set x_start [expr {[ord::dbu_to_microns [$mux_box xMax]] + 2.0}]
+  fence_cells column_bank_$column $insts $x_start 1 0.45
 }
-puts [format "Ingress fence: %d cells of %.1f um2 in x %.2f to %.2f, y %.2f to %.2f um" \
-  [llength [$group getInsts]] $fenced_area $fence_left $fence_right $fence_bottom $fence_top]
