@@ -276,7 +276,11 @@ The top's core and APB roots both run on ``scan_clk0`` in test, but they are
 separate trees. A top chain that passes from one root to the other gets a
 lockup latch (DLLx1, clocked by the launching root, transparent while that
 clock is low) at the crossing, which gives the receiving tree half a period of
-hold margin.
+hold margin. The paths between the two roots' registers are timed in test, so
+the APB tree is delayed by SLVT buffers after its root until it is as deep as
+the core tree, which is balanced to the slices. Left short, it made those
+paths miss shift hold by 486 ps. The specification bounds no insertion on
+``apb_pclk``.
 
 In shift, ``scan_en`` forces every clock gate open and every SRAM chip enable
 off. The four phases 2.5 ns apart spread the shift current over the period.
@@ -324,7 +328,9 @@ port edge of every slice faces the spine.
    * - spine order
      - ingress at the west edge, one column bank and column mux at each
        column centre, lookup, decision, APB and the clock and reset roots at
-       the centre, egress at the east edge
+       the centre, egress at the east edge. The ingress and distributor
+       registers with the logic from the ``in_*`` pins are fenced at the west
+       end, and each column bank in a fence just east of its column mux
    * - slice pins
      - every signal on the LEF south edge, on M3 and M5, ``clk`` at the edge
        centre, ``fp_`` ports in the middle third in front of the bank,
@@ -640,8 +646,11 @@ to M7 and timed with the layer's own resistance, because the platform's
 estimate of 51 ohm/um is nearly three times M5's 19 ohm/um. The trunk's
 repeaters are placed by script.
 
-The top's own registers sit near the centre, close to the pin, and their tree
-is lengthened to meet the slices' registers. It is lengthened with wire as
+The top's own registers are spread along the spine, from the ingress fence at
+the west edge to the egress at the east edge, and each column bank sits at its
+column. The core root's tree therefore spans the spine, and every clock gate
+on it is SLVT, since a gate's delay adds to the depth that the slices are
+balanced to. The tree is lengthened to meet the slices' registers. It is lengthened with wire as
 well as cells, because at the fast corner a cell delay shrinks to about 0.56
 of its slow value while a wire delay does not, and a tree of cells alone would
 drift about 26 ps from the slices' at FF. Insertion and skew are held at every

@@ -103,9 +103,14 @@ export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
 export PRE_GLOBAL_ROUTE_TCL  = $(ALKES_FLOW)/route_pre.tcl
 # The top's own global route step repairs on the routed wires and passes -allow_congestion
-# to each reroute, which the stock step leaves out (GRT-0116).
-export GLOBAL_ROUTE_ARGS     = -congestion_iterations 30 -congestion_report_iter_step 10 -allow_congestion -verbose
-export SKIP_INCREMENTAL_REPAIR = 0
+# to each reroute, which the stock step leaves out (GRT-0116). The overflow left after 20
+# extra iterations (173 gcells at the west edge of column bank 2) had not cleared after 30,
+# so the router stops at 15 and the detailed router takes the rest.
+export GLOBAL_ROUTE_ARGS     = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
+# Repair on the global-route parasitics is skipped. In route-4 it left setup at -224 ps
+# after 640 moves, and hold at -169 ps after 110 passes, in 20 minutes. Timing is
+# repaired after the tree, and after detailed routing by ECO.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # layout: the slices come from the slice flow's GDS, which leaves its SRAMs empty
 export ADDITIONAL_GDS     = $(SLICE_GDS)

@@ -29,8 +29,10 @@ if {!$::env(SKIP_INCREMENTAL_REPAIR)} {
   global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
+  # Cap the repair at 300 moves. Uncapped, it ran 460 moves in 11 minutes on one path
+  # that left the ingress fence and came back, without improving it.
   estimate_parasitics -global_routing
-  repair_timing_helper
+  repair_timing_helper -max_iterations 300
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -allow_congestion \

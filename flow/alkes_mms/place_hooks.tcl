@@ -129,6 +129,63 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Add the logic that is computed from the fenced registers alone: a cell joins when every
+# input comes from the fence, from such a cell or from an in_* pin. Nets of more than 32
+# loads (reset, scan enable) are left out of the test. Left free, this logic followed its
+# far loads, and the loop from the head register to the descriptor credits left the
+# fence and came back, 2 x 200 um of wire.
+set drivers [dict create]
+foreach inst [$block getInsts] {
+  if {[dict exists $fenced [$inst getName]] || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set sources {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[llength [$net getITerms]] > 33} {
+      continue
+    }
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal]} {
+        lappend sources [[$driver getInst] getName]
+      }
+    }
+    foreach port [$net getBTerms] {
+      if {![string match in_t* [$port getName]]} {
+        lappend sources "port:[$port getName]"
+      }
+    }
+  }
+  if {[llength $sources] > 0} {
+    dict set drivers [$inst getName] [list $inst [lsort -unique $sources]]
+  }
+}
+set added 1
+set logic_count 0
+while {$added > 0} {
+  set added 0
+  dict for {name entry} $drivers {
+    lassign $entry inst sources
+    set inside 1
+    foreach source $sources {
+      if {![dict exists $fenced $source]} {
+        set inside 0
+        break
+      }
+    }
+    if {$inside} {
+      dict set fenced $name $inst
+      dict unset drivers $name
+      incr added
+      incr logic_count
+    }
+  }
+}
+puts "Ingress fence: $logic_count cells of logic computed from the fenced registers alone"
+
 # Fill the ingress fence to 40%. At 50%, the global route left its overflow around this
 # fence, where the 262 input wires meet the skid buffer.
 fence_cells ingress_fence [dict values $fenced] 3.0 1 0.40
@@ -140,7 +197,7 @@ fence_cells ingress_fence [dict values $fenced] 3.0 1 0.40
 for {set column 0} {$column < 4} {incr column} {
   set insts {}
   foreach inst [$block getInsts] {
-    if {[string match "u_column_bank_$column.*" [$inst getName]]} {
+    if {[regexp "^u_column_bank_$column\[./\]" [$inst getName]]} {
       lappend insts $inst
     }
   }
