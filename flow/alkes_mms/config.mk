@@ -107,10 +107,15 @@ export PRE_GLOBAL_ROUTE_TCL  = $(ALKES_FLOW)/route_pre.tcl
 # extra iterations (173 gcells at the west edge of column bank 2) had not cleared after 30,
 # so the router stops at 15 and the detailed router takes the rest.
 export GLOBAL_ROUTE_ARGS     = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
-# Repair on the global-route parasitics is skipped. In route-4 it left setup at -224 ps
+# Repair on the global-route parasitics is skipped. In grt-8 it left setup at -224 ps
 # after 640 moves, and hold at -169 ps after 110 passes, in 20 minutes. Timing is
 # repaired after the tree, and after detailed routing by ECO.
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# The detailed router stops after iteration 8. In route-5 it went from 15,156 violations
+# to 507 by iteration 7 and no lower, all of them at the in_* and out_* pins, which stand
+# 0.096 um apart on alternating layers.
+export DETAILED_ROUTE_END_ITERATION = 8
 
 # layout: the slices come from the slice flow's GDS, which leaves its SRAMs empty
 export ADDITIONAL_GDS     = $(SLICE_GDS)
