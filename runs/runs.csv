@@ -22,3 +22,9 @@ alkes_mms,route-3,global route,-255.9,-3474.4,-86.6,85,,,2026-12-24
 alkes_mms,route-3-drt,detailed route first pass (stopped),,,,,12031,,2026-12-24
 alkes_mms,final-1,GDS without detailed route,-255.9,-3474.4,-86.6,85,,,2026-12-24
 alkes_slice,route-6,GDS and sign-off (SIGNOFF PASS),12.7,0,4.0,0,0,3700,2026-12-24
+alkes_mms,cts-2,clock tree with repair (placement parasitics),0.1,0.0,-54.8,,,,2026-12-24
+alkes_mms,grt-7,global route on cts-2 (repair stopped),-149.0,,-307.6,536,,,2026-12-24
+alkes_mms,cts-3,clock tree with repair (placement parasitics),0.1,0.0,15.0,,,,2026-12-24
+alkes_mms,grt-8,global route on cts-3 (repair stopped at -224.1 setup and -168.8 hold),-245.5,,-189.9,344,,,2026-12-24
+alkes_mms,cts-4,clock tree with repair (placement parasitics),0.1,0.0,6.6,,,,2026-12-24
+alkes_mms,route-5,GDS and sign-off (SIGNOFF FAIL; misses in signoff/pending),-66.1,-606.4,-93.3,440,507,,2026-12-24

@@ -3,6 +3,9 @@ include = ["signoff/alkes_mms.limits.toml", "flow/alkes_mms/bumps.toml"]
 design = "design.json"
 patience = 4
 
+# The four scan clocks come from one tester clock, 2.5 ns apart.
+related_clocks = [["scan_clk0", "scan_clk1", "scan_clk2", "scan_clk3"]]
+
 [files]
 synth = "build/flow/alkes_mms/results/asap7/alkes_mms/base/1_2_yosys.v"
 odb = "build/flow/alkes_mms/results/asap7/alkes_mms/base/6_final.odb"
@@ -47,6 +50,11 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latch where a top chain passes from the APB root to the core root, clocked by the APB root and open while it is low"
 
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pprot"]
+reason = "registers are word-aligned, so the byte address bits are not decoded, and the block grants every protection type alike"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -60,6 +68,20 @@ from = ["rst_n", "apb_presetn"]
 modes = ["func"]
 reason = "asynchronous reset pins, each synchronized by two flops in its own domain"
 
+# the resets in capture, where they still enter their synchronizers as data
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "apb_presetn"]
+modes = ["capture"]
+reason = "asynchronous reset pins, each synchronized by two flops, clocked by scan_clk0 in test"
+
+# chain inputs in func
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func"]
+reason = "scan_en is held at 0 in func, so no flop takes its scan input and the chain inputs are never captured"
+
 # APB request and acknowledge toggles
 [[crossing]]
 scheme = "synchroniser"
@@ -69,7 +91,7 @@ reason = "request and acknowledge toggles of the APB handshake, each through a t
 # APB access held while the request toggle crosses
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb.hold_address", "u_apb.hold_write", "u_apb.hold_wdata", "u_apb.hold_strobe"]
+from = ["u_apb.hold_address", "u_apb.hold_write", "u_apb.serial_wdata", "u_apb.hold_strobe"]
 reason = "captured before the request toggle rises and held until the acknowledge returns, so the core reads them only once the synchronized request is up"
 
 # core response held while the acknowledge toggle crosses

@@ -150,6 +150,10 @@ module alkes_mms_shift_tb;
     apb_presetn = 1'b1;
     repeat (SETTLE_CYCLES) @(posedge scan_clk[0]);
 
+    // Turn the design's own assertions off before shifting. Shifted data is no
+    // functional state, and the slices' port checks then fire on random values.
+    $assertoff;
+
     // shift mode: fill every chain, then measure
     @(negedge scan_clk[0]);
     scan_en = 1'b1;

@@ -19,42 +19,53 @@ edge.
 
 The slice's figures come from `signoff run signoff/alkes_slice.toml` on the
 route-6 database, recorded in runs/signoff.csv and runs/alkes_slice/route_2.rst.
-The top's come from the runs named in runs/alkes_mms/clock_route.rst.
-runs/runs.csv lists every run. The figures were made on the commit that this
-README was last changed in (see `git log README.md`).
+The top's come from the route-5 database and the runs in
+runs/alkes_mms/rebuild.rst: `signoff run signoff/alkes_mms.toml`, the shift
+IR configuration and the project's own checks. runs/runs.csv lists every run.
+The figures were made on the commit that this README was last changed in
+(see `git log README.md`).
 
-The design is not signed off. The slice gives SIGNOFF PASS. The top
-has been placed, clock-tree built and globally routed, but not detailed-routed.
+The design is not signed off. The slice gives SIGNOFF PASS. The top is routed
+to GDS and has been through every check of the sign-off command and the
+project's scripts, and misses several of them (listed below and in
+signoff/pending).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Sustained ingress rate, 8 streams | at least 31.0 bytes per cycle | 32.00 | bench `+test=workload` |
 | Slice cells (synthesis) | about 22,000 (limit 44,000) | 22,767 | signoff size |
-| Top's own cells (synthesis) | about 15,000 (limit 30,000) | 21,906 | runs/sizing.rst |
+| Top's own cells (synthesis) | about 15,000 (limit 30,000) | 24,836 | synthesis statistics |
 | Setup at SS, slice, routed | WNS 0 | +12.7 ps | signoff slack |
 | Hold at FF, slice, routed | WNS 0 | +4.0 ps | signoff slack |
 | Setup and hold, shift and capture, slice | WNS 0 | met at SS and FF | signoff slack |
-| Setup at SS, top | WNS 0 | -255.9 ps at global route, no repair after routing (open) | runs/alkes_mms/clock_route.rst |
-| Spine overflow at global route | 0 | 85 (open) | runs/alkes_mms/clock_route.rst |
+| Setup at SS, top, routed | WNS 0 | -66.1 ps, 35 endpoints (open) | signoff slack |
+| Hold at FF, top, routed | WNS 0 | -93.3 ps in func, -229.2 ps in shift (open) | signoff slack |
+| Spine overflow at global route | 0 | 440 tracks in 170 gcells at column bank 2 (open) | runs/alkes_mms/rebuild.rst |
+| Detailed-route violations, top | 0 | 507, all at the `in_*` and `out_*` pins (open) | runs/alkes_mms/rebuild.rst |
 | Insertion, slice clock pin | at most 350 ps | 233 ps at SS, 151 ps at FF | make clock-report |
 | Skew within a slice | at most 80 ps | 58 ps at SS, 42 ps at FF | make clock-report |
-| Insertion from `clk`, skew across the block | 595 ps, 100 ps | 729 ps and 198 ps at SS (open) | runs/alkes_mms/clock_route.rst |
-| Slew, capacitance | Liberty's limits | met in the slice | signoff electrical |
+| Insertion from `clk`, skew across the block | 595 ps, 100 ps | 674.8 ps and 155.0 ps at SS, 502.6 ps and 146.5 ps at FF (open) | make clock-report |
+| Slew, capacitance | Liberty's limits | met in the slice; 40 pins over at the top (open) | signoff electrical |
 | Static IR per rail, slice, functional | 0.3% at peak | 0.262% (1.84 mV) | signoff ir |
-| Static IR per rail, slice, shift | 0.3% | SHIFT_0.262% (1.84 mV) | make shift-ir-slice |
-| Static IR per rail, top | 2.1% at peak | not run | |
-| SLVT share | at most 35% of cells | 7.6% in the slice | make slvt-share |
+| Static IR per rail, slice, shift | 0.3% | 0.068% | make shift-ir-slice |
+| Static IR per rail, top, functional | 2.1% at peak | 12.3% on VDD, VSS not in one piece (open) | signoff ir |
+| Static IR per rail, top, shift | 2.1% | 2.08% on VDD at 237 mW, VSS not in one piece (open) | make shift-ir-top |
+| SLVT share | at most 35% of cells | 7.6% in the slice, 7.0% in the top, 7.5% in the block | make slvt-share |
 | Slice utilization | 54% planned | 51.8% | make partition-shape |
 | Lookup latency | within 8 cycles of issue | 8 cycles, asserted in every bench run | rtl/alkes_lookup.sv |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 90% and 90%, slice 93% and 85% | signoff mutants |
 | Coverage, lines and branches | 90% each | top 98.95% and 98.68% | signoff coverage |
-| Scan chains | at most 800 flops | slice 8 chains of at most 519 flops | runs/alkes_slice/scan_chains.txt |
-| Scan shift simulation, slice | every chain | 8 of 8 chains pass | make scan-shift |
+| Scan chains | at most 800 flops | slice 8 of at most 519, top 9 of at most 796 | runs/*/scan_chains.txt |
+| Scan shift simulation | every chain | slice 8 of 8, block 73 of 73 | make scan-shift |
 
 ## RTL freeze
 
-The RTL of both levels is frozen as of commit c5b317e. A later change to rtl/
-needs a reason from a report, a review or a failing test, given in its commit.
+The RTL of both levels was frozen at commit c5b317e. One change came after
+it, with its reason from a report: `alkes_column_bank` is kept as a module of
+its own through synthesis (commit 7ace388), because flat synthesis had merged
+the four banks' equal registers into one bank's copies. It changes no
+function. A later change to rtl/ needs a reason from a report, a review or a
+failing test, given in its commit.
 
 ## What is closed and what is open
 
@@ -70,18 +81,26 @@ DRC and LVS (LVS by a metal trace, since the kit has no LVS deck). Its chain
 definitions, shift simulation, shift IR, SLVT share, clock figures, flat
 timing and shape checks are run by the project's own scripts.
 
-Open, and listed in signoff/pending:
+The top is routed to GDS (route-5) on the routed slice's views, and its chain
+definitions, shift simulation (73 chains), equivalence, RTL comparison,
+mutants, coverage, power and constraint checks pass. Open, and listed in
+signoff/pending with their figures:
 
-* The top has no detailed-routed database. Global route leaves 85 overflows
-  around the ingress fence, and detailed routing stopped at 12,031 violations
-  after its first pass. No `signoff` check after synthesis has run on the top.
-* The top's clock tree misses its limits (729 ps of insertion and 198 ps of
-  skew at SS), because the column banks' registers span the spine and are
-  clocked from the centre root.
-* The top was laid out with eight chains of 851 flops. The scan ports have
-  since widened to nine top chains (73 bits), which the top must be rebuilt
-  with. The top's shift simulation, flat timing of the whole block, the top's
-  IR in both modes and the hand-off views of the top wait for that database.
+* Timing: setup -66.1 ps at SS (the lookup unit's request key), hold misses
+  at every corner, and shift hold up to -338 ps between the slices and the
+  column banks and at the top's chain inputs. The flow repairs hold in func
+  only, and no ECO has run on the routed top.
+* Clock tree: 674.8 ps of insertion and 155.0 ps of skew at SS, and 146.5 ps of skew
+  at FF. The top's gated trees along the spine set the depth that the slices
+  are balanced to.
+* Layout: the detailed router leaves 507 violations at the `in_*` and
+  `out_*` pins, which stand 0.096 um apart. The same pins give shorts and
+  spacing faults in the routing and LVS checks.
+* Supply: the bottom row's VSS rail and the first and last rows of the spine
+  lose their vias to M5 (PDN-0195), which splits VSS and gives 12.3% of drop
+  on VDD.
+* Gate simulation of the top's synthesized netlist fails an assertion of the
+  slice (summary overwritten), which the RTL bench does not.
 
 `HASH_LANES` = 4 is the only value built and tested. The SRAM views are
 typical only, so every figure that rests on them is an estimate.
