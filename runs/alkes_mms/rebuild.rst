@@ -216,6 +216,11 @@ by ``--only structure,crossings`` (both pass):
      - pass
    * - structure, crossings
      - pass with the added entries
+   * - levels
+     - failed, because the slice's record predated the change to
+       ``alkes_column_bank.sv``; the slice was signed off again
+   * - record
+     - failed until the top's run is recorded in runs/signoff.csv
    * - slack
      - setup -66.1 ps at SS, ``u_lookup.take_slice[0]`` to
        ``u_lookup.request_key[40]`` (35 endpoints); hold -41.7 ps at SS and
@@ -239,8 +244,11 @@ by ``--only structure,crossings`` (both pass):
        overwritten" assertion, which the RTL bench does not; not diagnosed
    * - constrained
      - no bound on clk to apb_pclk paths into one APB register's scan input
-   * - drc
-     - DRC_RESULT
+   * - drc (512 of 2,560 windows)
+     - spacing faults on M4, M6, M7, V4 and V6 at the pins (M4.S.1 134 times,
+       M6.S.1 272 times); 15,077 ``M4.W.3`` markers (vertical M4 width an
+       even multiple of the minimum) along y = 83.6 um from x = 386.8 um,
+       not examined
 
 The project's own checks on the same database:
 

@@ -94,8 +94,10 @@ signoff/pending with their figures:
   at FF. The top's gated trees along the spine set the depth that the slices
   are balanced to.
 * Layout: the detailed router leaves 507 violations at the `in_*` and
-  `out_*` pins, which stand 0.096 um apart. The same pins give shorts and
-  spacing faults in the routing and LVS checks.
+  `out_*` pins, which stand 0.096 um apart. The same pins give spacing
+  faults in the DRC and routing checks and shorts in LVS. DRC also marks
+  15,077 M4 width faults along one line near the die centre, and LVS 3,456
+  n-wells without a tap inside one slice's area, neither examined yet.
 * Supply: the bottom row's VSS rail and the first and last rows of the spine
   lose their vias to M5 (PDN-0195), which splits VSS and gives 12.3% of drop
   on VDD.
