@@ -220,7 +220,9 @@ by ``--only structure,crossings`` (both pass):
      - failed, because the slice's record predated the change to
        ``alkes_column_bank.sv``; the slice was signed off again
    * - record
-     - failed until the top's run is recorded in runs/signoff.csv
+     - failed until the top's run was recorded; the recorded run
+       (``--record``, after the slice's new sign-off) gives SIGNOFF OPEN,
+       with levels, structure and crossings passing
    * - slack
      - setup -66.1 ps at SS, ``u_lookup.take_slice[0]`` to
        ``u_lookup.request_key[40]`` (35 endpoints); hold -41.7 ps at SS and

@@ -26,9 +26,9 @@ The figures were made on the commit that this README was last changed in
 (see `git log README.md`).
 
 The design is not signed off. The slice gives SIGNOFF PASS. The top is routed
-to GDS and has been through every check of the sign-off command and the
-project's scripts, and misses several of them (listed below and in
-signoff/pending).
+to GDS and gives SIGNOFF OPEN (recorded in runs/signoff.csv): 19 checks pass,
+and gatesim, grid, routing, ir, drc, lvs, slack, clocks, electrical and
+constrained miss, each listed in signoff/pending with its figure.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
