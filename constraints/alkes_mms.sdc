@@ -44,6 +44,15 @@ proc chain_ports {direction phase} {
   return [get_ports $names]
 }
 
+# Return the eight chain ports of slice s, chains 8s to 8s+7.
+proc slice_chain_ports {direction slice} {
+  set names {}
+  for {set chain [expr {8 * $slice}]} {$chain < 8 * $slice + 8} {incr chain} {
+    lappend names "scan_${direction}\[$chain\]"
+  }
+  return [get_ports $names]
+}
+
 if {$mode eq "func"} {
 
   # core clock
@@ -175,13 +184,35 @@ if {$mode eq "func"} {
   set_output_delay {*}$outside -min 0 $edge_outputs
   set_output_delay {*}$outside -max 4000 $edge_outputs
 
-  # Time each column's chains against its own phase
+  # Time each column's chains against its own phase, from the mean arrival at its
+  # registers. Phases 1 to 3 clock no register of the top, only the slices of their
+  # column. Where the slice is read as a macro (its Liberty view), those registers lie
+  # inside it and the mean would fall back to the ideal edge, about 400 ps ahead of the
+  # slices' clock pins. Their chain ports then count from the clock pin of the slice
+  # that holds the chain (chain 8s+k in slice s), since the slice's own insertion lies
+  # inside its Liberty arcs (scan_in hold 34 ps at SS). Read flat, the mean is measured.
+  set slice_is_macro [expr {[llength [get_lib_cells -quiet */alkes_slice]] > 0}]
   for {set phase 0} {$phase < 4} {incr phase} {
-    set outside [at_mean_arrival scan_clk$phase]
-    set_input_delay {*}$outside -min 0 [chain_ports in $phase]
-    set_input_delay {*}$outside -max 4000 [chain_ports in $phase]
-    set_output_delay {*}$outside -min 0 [chain_ports out $phase]
-    set_output_delay {*}$outside -max 4000 [chain_ports out $phase]
+    if {$phase == 0 || !$slice_is_macro} {
+      set outside [at_mean_arrival scan_clk$phase]
+      set_input_delay {*}$outside -min 0 [chain_ports in $phase]
+      set_input_delay {*}$outside -max 4000 [chain_ports in $phase]
+      set_output_delay {*}$outside -min 0 [chain_ports out $phase]
+      set_output_delay {*}$outside -max 4000 [chain_ports out $phase]
+      continue
+    }
+    foreach slice [list [expr {2 * $phase}] [expr {2 * $phase + 1}]] {
+      set outside [list -clock scan_clk$phase]
+      if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        lappend outside -reference_pin [get_pins u_slice_$slice/clk]
+      }
+      set ins [slice_chain_ports in $slice]
+      set outs [slice_chain_ports out $slice]
+      set_input_delay {*}$outside -min 0 $ins
+      set_input_delay {*}$outside -max 4000 $ins
+      set_output_delay {*}$outside -min 0 $outs
+      set_output_delay {*}$outside -max 4000 $outs
+    }
   }
 
   # resets

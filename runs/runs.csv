@@ -30,3 +30,5 @@ alkes_mms,cts-4,clock tree with repair (placement parasitics),0.1,0.0,6.6,,,,202
 alkes_mms,route-5,GDS and sign-off (SIGNOFF FAIL; misses in signoff/pending),-66.1,-606.4,-93.3,440,507,,2026-12-24
 alkes_mms,cts-6,clock tree with repair (placement parasitics) on the c92cf36 floorplan,-4.5,-11.1,-0.1,,,,2026-12-24
 alkes_mms,grt-9,global route on cts-6 (no repair; overflow at bank 2's fence and the west pins),-300.5,,-60.8,2323,,,2026-12-24
+alkes_mms,cts-7,clock tree with func and test-mode repair (placement parasitics),0.2,,15.0,,,,2026-12-24
+alkes_mms,grt-10,global route on cts-7 (no repair; overflow at bank 2's west edge),-93.8,,-51.4,211,,,2026-12-24

@@ -114,6 +114,41 @@ if {$test_lag < $functional_lag - 10.0} {
   error "column 0 test clock still $test_lag ps behind the core root, against $functional_lag ps"
 }
 
+# Repair hold in the test modes too. The flow's func constraints leave scan_en free, which
+# times the shift paths into the scan inputs against clk, but not the chains that start
+# on the APB root (their crossing has no hold check in func), nor the capture paths
+# between column 0's slices and the column banks, which share scan_clk0 only in test.
+# Each mode is read as sign-off reads it, with scan_mode and scan_en held. OpenSTA can
+# neither replace nor unset an input delay with a reference pin, so the timer's
+# constraints are cleared before each mode. func is read last, with the flow's free
+# test pins, and repaired again, so that its port delays count from the arrivals of
+# the finished tree.
+proc read_flow_mode {mode} {
+  sta::clear_sta
+  if {[namespace exists ::clock_arrival]} {
+    set ::clock_arrival::referenced {}
+  }
+  if {$mode eq "func"} {
+    set ::env(FLOW_TEST_PINS_FREE) 1
+  } else {
+    unset -nocomplain ::env(FLOW_TEST_PINS_FREE)
+  }
+  set ::env(SIGNOFF_MODE) $mode
+  read_sdc $::env(TOP_SDC_FILE)
+  set_dont_use $::env(DONT_USE_CELLS)
+  unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+  estimate_parasitics -placement
+  puts [format "Mode %s: setup %.1f ps, hold %.1f ps" $mode [worst_slack -max] [worst_slack -min]]
+}
+foreach mode {shift capture} {
+  read_flow_mode $mode
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN)
+  puts [format "Mode %s repaired: setup %.1f ps, hold %.1f ps" $mode [worst_slack -max] [worst_slack -min]]
+}
+read_flow_mode func
+repair_timing_helper
+unset ::env(SIGNOFF_MODE)
+
 detailed_placement
 check_placement -verbose
 report_clock_skew

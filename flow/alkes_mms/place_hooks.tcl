@@ -187,16 +187,20 @@ while {$added > 0} {
 puts "Ingress fence: $logic_count cells of logic computed from the fenced registers alone"
 
 # Fill the ingress fence to 40%. At 50%, the global route left its overflow around this
-# fence, where the 262 input wires meet the skid buffer.
-fence_cells ingress_fence [dict values $fenced] 3.0 1 0.40
+# fence, where the 262 input wires meet the skid buffer. The fence starts 3 um inside the
+# core, so that the input buffers and hold cells of the in_* pins, which join no group,
+# have rows beside the pins. Started 0.84 um inside (grt-9), it pushed them into the
+# channel west of slice 0, where the global route overflowed below the spine.
+fence_cells ingress_fence [dict values $fenced] [expr {$::env(CORE_INSET) + 3.0}] 1 0.40
 
 # Fence each column bank just east of its column's clock mux. Its gated registers then
 # sit within a few um of their clock gate. Left free, bank 0's summary registers spread
 # over 316 um of the spine, and their five-level trees set the depth that every other
-# branch, the slices' included, was delayed to. Bank 2 stands 66 um east of its mux,
-# beyond the lookup and decision logic at the die centre (x 380 to 555 um): fenced beside
-# the mux, it split that logic and the global route overflowed at its west edge.
-set bank_offsets {2.0 2.0 66.0 2.0}
+# branch, the slices' included, was delayed to. Each fence is filled to 35%. At 45%,
+# bank 2 overflowed the global route at its west edge wherever it stood: beside its mux,
+# inside the lookup and decision logic at the die centre, 173 gcells (route-5); 66 um
+# east of it, between that logic and the egress, about 1,600 tracks (grt-9).
+set bank_offsets {2.0 2.0 2.0 2.0}
 for {set column 0} {$column < 4} {incr column} {
   set insts {}
   foreach inst [$block getInsts] {
@@ -206,5 +210,5 @@ for {set column 0} {$column < 4} {incr column} {
   }
   set mux_box [[dict get $roots column$column] getBBox]
   set x_start [expr {[ord::dbu_to_microns [$mux_box xMax]] + [lindex $bank_offsets $column]}]
-  fence_cells column_bank_$column $insts $x_start 1 0.45
+  fence_cells column_bank_$column $insts $x_start 1 0.35
 }

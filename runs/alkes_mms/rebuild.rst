@@ -370,3 +370,36 @@ clocked by ``scan_clk1`` to ``scan_clk3``, so ``at_mean_arrival`` gives
 their chain ports no reference pin. Those inputs are then timed from the
 ideal clock edge, miss hold by 150 to 220 ps, and take most of the stage's
 hold buffers.
+
+Bank fences at 35%, test-mode hold at the tree (cts-7, grt-10)
+-----------------------------------------------------------------
+
+Three changes, each from a finding above, then a rebuild from synthesis to
+global route at 12 threads:
+
+- The west-edge congestion of grt-9 was read from its database: the global
+  route's guides at x under 10 um, y = 128 to 136 um belong to the input and
+  hold buffers of the ``in_*`` pins, placed in the channel west of slice 0,
+  below the spine. The ingress fence started 0.84 um inside the core, and the
+  buffers, which join no group, found no row beside the pins. The fence now
+  starts 3 um inside the core, as it did (from the die edge) in route-5.
+- Column bank fences are filled to 35% (was 45%), and bank 2 stands beside
+  its mux again (x = 496.3 to 515.7 um), since 66 um east of it the overflow
+  was four times route-5's.
+- The tree step now repairs hold in shift and capture too, each mode read as
+  sign-off reads it, and then func again, with its port delays counted from
+  the finished tree. Chain ports of ``scan_clk1`` to ``scan_clk3`` count
+  from the clock pin of their slice (constraints/alkes_mms.sdc).
+
+Tree step (cts-7), from its log: the APB root took 10 delay buffers, func
+repair 5,236 hold buffers, column 0's test clock 5 delay buffers (115.6 ps
+behind the core root, 113.0 ps in func), shift repair 79 hold buffers (from
+-73.8 ps), capture repair 444 (from -32.4 ps), and the last func repair
+brought setup from -51.3 to +0.17 ps, hold +15.0 ps, after detailed
+placement.
+
+Global route (grt-10): 211 tracks of overflow (M2 98, M4 87, M6 26), all at
+x = 480 to 500 um, the west edge of column bank 2's fence, against 2,323 in
+grt-9 and 440 in route-5. Nothing at the die's west edge. Before repair the
+step read setup -93.8 ps and hold -51.4 ps on global-route parasitics
+(grt-9: -300.5 and -60.8).
