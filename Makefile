@@ -31,6 +31,8 @@ bench:
 -include flow/scan.mk
 -include flow/own_checks.mk
 -include flow/eco.mk
+-include flow/well_taps.mk
+-include flow/sram_pads.mk
 
 # landing checks, as CI runs them
 check:

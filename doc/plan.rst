@@ -409,13 +409,18 @@ Power grid
 
 Bumps sit on a 50 um array over the whole die, VDD and VSS alternating like a
 checkerboard, 16 columns by 6 rows centred on the die. Each bump has a 25 um
-pad. M9 runs a VDD and a VSS strap, 4.0 um wide, through every bump column,
+pad. M9 runs a VDD and a VSS strap, 12.0 um wide, through every bump column,
 VDD on the west side, so that both rails pass under every pad. M8 runs a pair,
-2.0 um wide, through every bump row and three more pairs between rows, one
-pair every 12.5 um, so that no point of an M7 strap is more than 6.25 um from
-an M8 strap of its rail. The two straps of a pair stand 1.0 um apart. Each
-bump feeds the 4.0 x 25 um of its own rail's M9 strap under the pad, which
-the sign-off configuration gives as feed points every 2.5 um along the strap.
+2.0 um wide, through every bump row and seven more pairs between rows, one
+pair every 6.25 um. The two straps of a pair stand 1.0 um apart. Each
+bump feeds its own rail's M9 strap under the pad, which the sign-off
+configuration gives as feed points every 2.5 um along the strap's centre.
+pdngen counts strap offsets from the core's corner, so the straps stand the
+core inset (2.16 um) east of the bump centres, still under the pads.
+
+The IR budget below first sized the grid for a peak of 290 mW, with 4.0 um M9 straps and
+M8 pairs every 12.5 um. The routed top draws 576 mW, most of it in the slices,
+and dropped 4.9% on that grid, so M9 and M8 were widened and doubled.
 Via stacks reach from the M8 straps down through M7 to the slices' M6 straps. A slice has M1 and M2 rails under M5 and M6 straps, and its
 SRAMs' M4 rails are reached from M5. The spine's own cells have M1 and M2
 rails with M5 straps up to M7.

@@ -32,3 +32,4 @@ alkes_mms,cts-6,clock tree with repair (placement parasitics) on the c92cf36 flo
 alkes_mms,grt-9,global route on cts-6 (no repair; overflow at bank 2's fence and the west pins),-300.5,,-60.8,2323,,,2026-12-24
 alkes_mms,cts-7,clock tree with func and test-mode repair (placement parasitics),0.2,,15.0,,,,2026-12-24
 alkes_mms,grt-10,global route on cts-7 (no repair; overflow at bank 2's west edge),-93.8,,-51.4,211,,,2026-12-24
+alkes_mms,route-7,GDS and sign-off (SIGNOFF FAIL; stale pending rows only),-90.7,-3555.0,-58.0,211,0,5498.8,2026-12-24

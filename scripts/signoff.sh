@@ -30,6 +30,11 @@ step() {
 step slice_layout make slice-eco
 step slice_views make top-views
 step top_layout make top-final
+
+# Repair the routed top on sign-off's parasitics of it, then route the repairs
+step top_parasitics signoff run signoff/alkes_mms.toml -D top_stage=base --only parasitics \
+  --out build/signoff/alkes_mms_routed
+step top_eco make top-eco ECO_SPEF_DIR="$PWD/build/signoff/alkes_mms_routed/parasitics"
 if [ "$failed" -ne 0 ]; then
   printf '%s\n' "${results[@]}"
   echo "signoff: a level did not build"
@@ -50,6 +55,8 @@ step flat_timing make flat-timing
 step clock_report make clock-report
 step slvt_share make slvt-share
 step partition_shape make partition-shape
+step well_taps make well-taps
+step sram_pads make sram-pads
 step fourstate make fourstate
 
 # hand-off views from the final databases

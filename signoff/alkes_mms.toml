@@ -6,10 +6,15 @@ patience = 4
 # The four scan clocks come from one tester clock, 2.5 ns apart.
 related_clocks = [["scan_clk0", "scan_clk1", "scan_clk2", "scan_clk3"]]
 
+# The final database is the routed top after its timing ECO (make top-eco). The ECO's
+# input, the routed top before it, is read with -D top_stage=base.
+[vars]
+top_stage = "eco"
+
 [files]
 synth = "build/flow/alkes_mms/results/asap7/alkes_mms/base/1_2_yosys.v"
-odb = "build/flow/alkes_mms/results/asap7/alkes_mms/base/6_final.odb"
-gds = "build/flow/alkes_mms/results/asap7/alkes_mms/base/6_final.gds"
+odb = "build/flow/alkes_mms/results/asap7/alkes_mms/$top_stage/6_final.odb"
+gds = "build/flow/alkes_mms/results/asap7/alkes_mms/$top_stage/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -30,9 +30,11 @@ def bump_array(args):
 
 def pad_points(args, net, x, y):
     # Feed each bump over its pad: along its own rail's M9 strap, every 2.5 um over the
-    # pad's length. VDD lies west of the column centre, VSS east.
+    # pad's length. VDD lies west of the column centre, VSS east. pdngen counts the strap
+    # offsets from the core's corner, so the straps stand the core inset east of the bump
+    # centres, both still under the pad.
     side = -1 if net == "VDD" else 1
-    xs = [x + side * (args.strap_width + args.strap_spacing) / 2]
+    xs = [x + args.core_inset + side * (args.strap_width + args.strap_spacing) / 2]
     steps = int(args.pad // 2.5)
     ys = [y - args.pad / 2 + index * args.pad / steps for index in range(steps + 1)]
     return [(px, py) for px in xs for py in ys]
@@ -46,6 +48,7 @@ def main():
     parser.add_argument("--strap-width", type=float, default=4.0)
     parser.add_argument("--strap-spacing", type=float, default=1.0)
     parser.add_argument("--layer", default="M9")
+    parser.add_argument("--core-inset", type=float, default=0.0, help="core corner's offset from the die's, in um")
     parser.add_argument("--csv", help="also write the bump list here")
     parser.add_argument("--output", required=True, help="TOML fragment for [power]")
     args = parser.parse_args()

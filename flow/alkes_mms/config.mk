@@ -66,6 +66,9 @@ export POST_GLOBAL_PLACE_TCL = $(ALKES_FLOW)/scan_stitch.tcl
 # power bumps: 50 um array centred on the die, 25 um pads
 export BUMP_PITCH        = 50
 export BUMP_PAD          = 25
+# M9 straps of a pair under each pad, 12 um each. At 4 um the top dropped 4.9% on each
+# rail at 576 mW (route-7), twice the power that the grid was first sized for.
+export BUMP_STRAP_WIDTH  = 12
 
 # placement
 export FLOW_TEST_PINS_FREE = 1

@@ -54,6 +54,43 @@ proc worst_hold {pins} {
   return $worst
 }
 
+# Build the power grid again from the grid script, which may have changed since the
+# floorplan. Only M8 and M9 and their vias may differ, since the signal wires were routed
+# around the layers below: stop if any of those changed.
+proc grid_shapes {block} {
+  set shapes {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          set via [$box getTechVia]
+          if {$via eq "NULL"} {
+            set via [$box getBlockVia]
+          }
+          set layer [[$via getBottomLayer] getName]
+        } else {
+          set layer [[$box getTechLayer] getName]
+        }
+        if {$layer ni {M8 M9} && !([$box isVia] && $layer eq "M7")} {
+          lappend shapes [list [$net getName] $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  return [lsort $shapes]
+}
+set grid_before [grid_shapes $block]
+pdngen -ripup
+source $::env(PDN_TCL)
+pdngen
+if {[grid_shapes $block] ne $grid_before} {
+  error "eco: the grid script changed the power grid below M8"
+}
+puts "eco: power grid rebuilt, [llength $grid_before] shapes below M8 unchanged"
+
 set signoff_spef [dict create slow $::env(ECO_SPEF_DIR)/SS.spef fast $::env(ECO_SPEF_DIR)/FF.spef]
 set hold_margin 15
 set setup_margin 10
@@ -92,6 +129,11 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 log_cmd global_route -start_incremental
+
+# Repair slew and capacitance, which are alike in every mode
+read_mode func $signoff_spef
+log_cmd repair_design_helper
+report_mode repaired_drv func
 
 # Delay column 0's test clock to the top's tree. In shift and capture, slices 0 and 1
 # share scan_clk0 with the top, but their clock reaches the column mux straight from
@@ -223,20 +265,26 @@ for {set attempt 1} {1} {incr attempt} {
   if {$attempt >= 5 || ![string match *DRT-1231* $message]} {
     error $message
   }
+  # Give the log's pipe time to catch up with the router's message
   flush stdout
+  after 5000
   set run_log [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
   if {[file readable $run_log]} {
     set channel [open $run_log]
     append route_log [read $channel]
     close $channel
   }
+  append route_log "\n" $message
   set rerouted 0
   set pins [concat [regexp -all -inline {Pin (\S+) does not have access point} $route_log] \
     [regexp -all -inline {No access point for (\S+) \(} $route_log]]
   foreach {match pin_name} $pins {
-    set pin_name [string map {\\ {}} $pin_name]
     set slash [string last / $pin_name]
-    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
     if {$inst eq "NULL"} {
       continue
     }
@@ -250,10 +298,22 @@ for {set attempt 1} {1} {incr attempt} {
       incr rerouted
     }
   }
-  if {$rerouted == 0} {
-    error "eco: DRT-1231 without a pin named in the router's log"
+  if {$rerouted > 0} {
+    puts "eco: DRT-1231, wires of $rerouted nets at pins without access destroyed, routing again"
   }
-  puts "eco: DRT-1231, wires of $rerouted nets at pins without access destroyed, routing again"
+
+  # Route every signal net again from its guides once the pins alone did not help, or
+  # when the log did not name them
+  if {$attempt >= 2 || $rerouted == 0} {
+    set destroyed 0
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+      }
+    }
+    puts "eco: DRT-1231, wires of all $destroyed signal nets destroyed, routing again from the guides"
+  }
 }
 
 # Fill and connect the supplies

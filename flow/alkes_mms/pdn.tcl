@@ -27,18 +27,19 @@ foreach size [list [ord::dbu_to_microns [$die dx]] [ord::dbu_to_microns [$die dy
 }
 lassign $bump_origin bump_x0 bump_y0
 
-# Add M8 pairs every quarter bump pitch, one pair centred on each bump row. The first
-# net of each command is centred on the offset and the second one width and spacing on.
+# Add M8 pairs every eighth of the bump pitch, one pair centred on each bump row. The
+# first net of each command is centred on the offset and the second one width and spacing
+# on. M8 is 2.0 um at most, so its share of the drop falls only with the pitch.
 set m8_width 2.0
 set m8_spacing 1.0
-set m8_pitch [expr {$bump_pitch / 4.0}]
+set m8_pitch [expr {$bump_pitch / 8.0}]
 set m8_step [expr {$m8_width + $m8_spacing}]
 add_pdn_stripe -grid top -layer M8 -nets {VDD VSS} -width $m8_width -spacing $m8_spacing \
   -pitch $m8_pitch -offset [expr {fmod($bump_y0 - $m8_step / 2.0, $m8_pitch)}]
 
 # Add an M9 pair through every bump column, VDD west of the column centre and VSS east
 # of it, so that both rails pass under every pad of the checkerboard
-set m9_width 4.0
+set m9_width $::env(BUMP_STRAP_WIDTH)
 set m9_spacing 1.0
 set m9_step [expr {$m9_width + $m9_spacing}]
 add_pdn_stripe -grid top -layer M9 -nets {VDD VSS} -width $m9_width -spacing $m9_spacing \

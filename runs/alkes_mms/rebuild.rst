@@ -403,3 +403,102 @@ x = 480 to 500 um, the west edge of column bank 2's fence, against 2,323 in
 grt-9 and 440 in route-5. Nothing at the die's west edge. Before repair the
 step read setup -93.8 ps and hold -51.4 ps on global-route parasitics
 (grt-9: -300.5 and -60.8).
+
+Route-7: detailed route and sign-off on grt-10
+----------------------------------------------
+
+The detailed router went from 14,805 violations in its first pass to none
+in its sixth, with the pins 0.144 um apart. ``make top-final`` then wrote the
+GDS, and ``signoff run signoff/alkes_mms.toml --record`` judged it
+(runs/signoff.csv): SIGNOFF FAIL, only because the pending rows for grid,
+routing, gatesim and constrained no longer had anything to hold. Those
+checks now pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - route-5
+     - route-7
+   * - router violations
+     - 507
+     - 0
+   * - setup at SS (func)
+     - -66.1 ps, 35 endpoints
+     - -90.7 ps, 135 endpoints
+   * - hold at FF (func, shift, capture)
+     - -93.3, -229.2, -229.2 ps
+     - -58.0 ps in each
+   * - DRC
+     - pin spacing faults and 15,077 M4.W.3
+     - 14,597 M4.W.3 only (512 of 2,560 windows)
+   * - LVS
+     - 13 pin shorts, 3,456 wells
+     - 3,464 wells only
+   * - grid, routing, gatesim, constrained
+     - fail
+     - pass
+   * - slew over the limit (SS)
+     - 40 pins
+     - 26 pins, at column bank 2's ``beat_data_out`` registers
+   * - clock slew at TT
+     - 167 ps
+     - 151.6 ps, 68 pins at column bank 3
+   * - power
+     - 576.3 mW
+     - 575.6 mW (558.1 mW in the slices)
+
+The IR check did not run on route-7: the feed points of
+flow/alkes_mms/bumps.toml lay 2.16 um west of the M9 straps, because pdngen
+counts the strap offsets from the core's corner, which now stands inside
+the die. bumps.py now adds the core inset. Run alone on the same database
+with the corrected points, the drop was 4.9% on each rail (34.3 mV on VDD at
+``u_slice_7``), against 2.1%.
+
+``make clock-report`` on route-7 (stitched SPEF of both levels): 589.4 ps of
+insertion and 97.8 ps of skew at SS, 424.3 ps and 89.7 ps at FF, inside the
+limits of 595 ps and 100 ps for the first time. ``make scan-shift
+LEVEL=alkes_mms`` passed all 73 chains on route-7's netlist.
+
+Static IR on route-7
+--------------------
+
+The top draws 575.6 mW in the functional workload, of which 558.1 mW is the
+eight slices' own figure (69.8 mW each). The grid was sized for a peak of
+290 mW, so the drop came out at about twice the top's share. Each run below
+is ``signoff run ... --only ir`` on route-7's database, the grid rebuilt on a
+copy by pdngen (``pdngen -ripup`` and the changed grid script), with feed
+points on the M9 straps as built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - VDD
+     - VSS
+     - top cells, worst
+   * - M9 4 um, M8 pairs every 12.5 um, M7 pairs every 10.8 um (route-7)
+     - 4.90% (34.3 mV, ``u_slice_7``)
+     - 4.92%
+     - 14.4 mV
+   * - M9 12 um, M8 pairs every 6.25 um
+     - 3.30% (23.1 mV, ``u_slice_7``)
+     - 3.09%
+     - 6.3 mV
+   * - the same, M7 pairs every 5.4 um
+     - 2.48% (17.4 mV, ``u_slice_4``)
+     - 2.41%
+     - 6.6 mV
+
+The worst node of each slice is the middle of one of its M6 supply straps,
+where the analysis draws that strap's share of the slice current (about
+4 mA). With M7 every 10.8 um, the M6 stretch of 2.7 um on each side of that
+node to the nearest V6 stack carries 2 mA and accounts for about 7 mV. The
+top's own cells stay under 1% once M8 and M9 are widened.
+
+M8 every 6.25 um and M9 at 12 um changed only M8, M9 and their vias, so the
+ECO stage rebuilds the grid on the routed top and checks that every shape up
+to M7 is unchanged. M7 every 5.4 um also moved the trimmed ends of 325 M6
+strap pieces in the channels and near the die's east edge, which the routed
+signal wires were not clear of. That change is left for the next floorplan,
+and the top's IR stays open above its 2.1% share.

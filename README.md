@@ -19,16 +19,18 @@ edge.
 
 The slice's figures come from `signoff run signoff/alkes_slice.toml` on the
 route-6 database, recorded in runs/signoff.csv and runs/alkes_slice/route_2.rst.
-The top's come from the route-5 database and the runs in
-runs/alkes_mms/rebuild.rst: `signoff run signoff/alkes_mms.toml`, the shift
-IR configuration and the project's own checks. runs/runs.csv lists every run.
-The figures were made on the commit that this README was last changed in
-(see `git log README.md`).
+The top's come from the route-7 database (runs/alkes_mms/rebuild.rst), before
+its timing ECO: `signoff run signoff/alkes_mms.toml --record`, trial IR runs
+and the project's own checks. runs/runs.csv lists every run. The figures were
+made on the commit that this README was last changed in (see
+`git log README.md`), with the flow of commit 7c22d4d.
 
 The design is not signed off. The slice gives SIGNOFF PASS. The top is routed
-to GDS and gives SIGNOFF OPEN (recorded in runs/signoff.csv): 19 checks pass,
-and gatesim, grid, routing, ir, drc, lvs, slack, clocks, electrical and
-constrained miss, each listed in signoff/pending with its figure.
+to GDS with no router violation, and its recorded run gives SIGNOFF FAIL only
+because four pending rows (grid, routing, gatesim, constrained) no longer had
+a miss to hold. Those rows are removed. Slack, clocks, electrical and IR miss,
+and DRC and LVS each miss one item that stands as a `tool:` row, all listed in
+signoff/pending.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -38,25 +40,25 @@ constrained miss, each listed in signoff/pending with its figure.
 | Setup at SS, slice, routed | WNS 0 | +12.7 ps | signoff slack |
 | Hold at FF, slice, routed | WNS 0 | +4.0 ps | signoff slack |
 | Setup and hold, shift and capture, slice | WNS 0 | met at SS and FF | signoff slack |
-| Setup at SS, top, routed | WNS 0 | -66.1 ps, 35 endpoints (open) | signoff slack |
-| Hold at FF, top, routed | WNS 0 | -93.3 ps in func, -229.2 ps in shift (open) | signoff slack |
-| Spine overflow at global route | 0 | 440 tracks in 170 gcells at column bank 2 (open) | runs/alkes_mms/rebuild.rst |
-| Detailed-route violations, top | 0 | 507, all at the `in_*` and `out_*` pins (open) | runs/alkes_mms/rebuild.rst |
-| Insertion, slice clock pin | at most 350 ps | 233 ps at SS, 151 ps at FF | make clock-report |
+| Setup at SS, top, routed | WNS 0 | -90.7 ps, 135 endpoints (open) | signoff slack |
+| Hold at FF, top, routed | WNS 0 | -58.0 ps in func, shift and capture (open) | signoff slack |
+| Spine overflow at global route | 0 | 211 tracks at column bank 2's west edge (open) | runs/alkes_mms/rebuild.rst |
+| Detailed-route violations, top | 0 | 0 | signoff routing |
+| Insertion, slice clock pin | at most 350 ps | 247 ps at SS, 165 ps at FF | make clock-report |
 | Skew within a slice | at most 80 ps | 58 ps at SS, 42 ps at FF | make clock-report |
-| Insertion from `clk`, skew across the block | 595 ps, 100 ps | 674.8 ps and 155.0 ps at SS, 502.6 ps and 146.5 ps at FF (open) | make clock-report |
-| Slew, capacitance | Liberty's limits | met in the slice; 40 pins over at the top (open) | signoff electrical |
+| Insertion from `clk`, skew across the block | 595 ps, 100 ps | 589.4 ps and 97.8 ps at SS, 424.3 ps and 89.7 ps at FF | make clock-report |
+| Slew, capacitance | Liberty's limits | met in the slice; 26 pins over at the top (open) | signoff electrical |
 | Static IR per rail, slice, functional | 0.3% at peak | 0.262% (1.84 mV) | signoff ir |
 | Static IR per rail, slice, shift | 0.3% | 0.068% | make shift-ir-slice |
-| Static IR per rail, top, functional | 2.1% at peak | 12.3% on VDD, VSS not in one piece (open) | signoff ir |
-| Static IR per rail, top, shift | 2.1% | 2.08% on VDD at 237 mW, VSS not in one piece (open) | make shift-ir-top |
-| SLVT share | at most 35% of cells | 7.6% in the slice, 7.0% in the top, 7.5% in the block | make slvt-share |
+| Static IR per rail, top, functional | 2.1% at peak | 4.9% on the grid of route-7, 3.3% with the wider M8 and M9 of the ECO stage (open) | signoff ir, runs/alkes_mms/rebuild.rst |
+| Static IR per rail, top, shift | 2.1% | 2.08% on VDD at 237 mW on route-5 (open) | make shift-ir-top |
+| SLVT share | at most 35% of cells | 7.6% in the slice, 7.0% in the top, 7.5% in the block (route-5) | make slvt-share |
 | Slice utilization | 54% planned | 51.8% | make partition-shape |
 | Lookup latency | within 8 cycles of issue | 8 cycles, asserted in every bench run | rtl/alkes_lookup.sv |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 90% and 90%, slice 93% and 85% | signoff mutants |
 | Coverage, lines and branches | 90% each | top 98.95% and 98.68% | signoff coverage |
 | Scan chains | at most 800 flops | slice 8 of at most 519, top 9 of at most 796 | runs/*/scan_chains.txt |
-| Scan shift simulation | every chain | slice 8 of 8, block 73 of 73 | make scan-shift |
+| Scan shift simulation | every chain | slice 8 of 8, block 73 of 73 (route-7) | make scan-shift |
 
 ## RTL freeze
 
@@ -81,55 +83,40 @@ DRC and LVS (LVS by a metal trace, since the kit has no LVS deck). Its chain
 definitions, shift simulation, shift IR, SLVT share, clock figures, flat
 timing and shape checks are run by the project's own scripts.
 
-The top is routed to GDS (route-5) on the routed slice's views, and its chain
-definitions, shift simulation (73 chains), equivalence, RTL comparison,
-mutants, coverage, power and constraint checks pass. Open, and listed in
-signoff/pending with their figures:
+The top is routed to GDS (route-7) on the routed slice's views. Its chain
+definitions, shift simulation (73 chains), gate simulation, equivalence, RTL
+comparison, mutants, coverage, power, grid, routing, constraint checks and the
+block's clock insertion and skew pass. Open, and listed in signoff/pending
+with their figures:
 
-* Timing: setup -66.1 ps at SS (the lookup unit's request key), hold misses
-  at every corner, and shift hold up to -338 ps between the slices and the
-  column banks and at the top's chain inputs. The flow repairs hold in func
-  only, and no ECO has run on the routed top.
-* Clock tree: 674.8 ps of insertion and 155.0 ps of skew at SS, and 146.5 ps of skew
-  at FF. The top's gated trees along the spine set the depth that the slices
-  are balanced to.
-* Layout: the detailed router leaves 507 violations at the `in_*` and
-  `out_*` pins, which stand 0.096 um apart. The same pins give spacing
-  faults in the DRC and routing checks and shorts in LVS.
-* DRC marks 15,077 M4 width faults (M4.W.3). Each is a lone M4 pad of the
-  slice's SRAM supply vias, which lies on the SRAM's M4 supply rail in the
-  SRAM's LEF. The SRAM cells are empty in the GDS. The slice's own run takes
-  them as their LEF pins and passes, the top's run does not, so every pad
-  stands alone there. Giving the top's SRAM entries their LEF and Liberty
-  changed nothing, so this stands as a `tool:` row in signoff/pending, with no
-  own check in its place yet. LVS reports 3,456 n-wells without a tap inside
-  `u_slice_6`'s area. That slice's wells, taps and M1 are the same as those of
-  slices 0, 2 and 4, and every n-well of the slice's GDS reaches a tap, so the
-  cause is not known.
-* Supply: the bottom row's VSS rail and the first and last rows of the spine
-  lose their vias to M5 (PDN-0195), which splits VSS and gives 12.3% of drop
-  on VDD.
-* Gate simulation fails on both netlists at the first clock edge, because the
-  slices' assertions were checked on random power-up state before the reset
-  reached them. The bench now holds assertions off from power-on to the reset
-  release (commit c92cf36). With that bench, gate simulation passed all 24
-  runs on route-5's netlists, in a run outside runs/signoff.csv.
+* Timing before the ECO: setup -90.7 ps at SS and hold -58.0 ps at FF in every
+  mode. The tree step now repairs hold in shift and capture as well as func.
+  `make top-eco` repairs the rest on sign-off's parasitics (see below).
+* Clock slew: 151.6 ps at TT on column bank 3's registers, whose leaf net
+  spans 165 um of the spine.
+* Slew: 26 pins at column bank 2's `beat_data_out` registers, and one chain
+  output (`scan_out[65]`) without a buffer.
+* IR: 4.9% on each rail at 576 mW, twice the power that the grid was sized
+  for. M9 straps of 12 um and M8 pairs every 6.25 um bring it to 3.3% (trial
+  run), and M7 pairs every 5.4 um as well to 2.5%. The ECO stage rebuilds the
+  grid with the first change. The M7 change needs a new floorplan.
+* DRC marks 14,597 M4.W.3 faults on the lone M4 pads of the slice's SRAM
+  supply vias, and LVS 3,464 n-wells without a tap, all at one x inside
+  `u_slice_6`. Both stand as `tool:` rows. In the first, the top's run does not
+  take the empty SRAM cells as their LEF pins, as the slice's run does. In the
+  second, that slice's wells, taps and M1 in the top's GDS equal those of the
+  other slices. The project's own checks stand in: `make sram-pads` finds every
+  M4 pad over the SRAMs on a supply pin of its own net, and `make well-taps`
+  finds a tap in every n-well of the top's GDS.
+* Flat timing has not been run on route-7.
 
-Commit c92cf36 changes the top's flow for the next pass. The `in_*` and
-`out_*` pins stand 0.144 um apart. The core stands 2.16 um inside the die,
-and the top's straps run 0.5 um past the spine's rows, so that the
-floorplan keeps every rail's vias (no PDN-0195 since then). Column bank 2 is
-fenced east of the centre logic, the clock gates are ICGx4, column 0's test
-clock is delayed to the core root's lag, and the chain ports keep their hold
-checks in the flow. The `scan_in` ports' false paths in func end at `clk`, so
-the chain that starts on the APB root keeps the crossing's bound. These
-changes have been run through the clock tree only (cts-6 in
-runs/alkes_mms/rebuild.rst: 632.6 ps of insertion and 206.0 ps of skew at SS
-on placement parasitics, so the clock tree stays open), and the top has not
-been routed with them yet. Their global route (grt-9) overflowed by 2,323
-tracks at column bank 2's new fence and at the die's west edge, against 440
-in route-5. The figures above and in
-signoff/pending still come from route-5.
+The ECO stage (`make top-eco`, flow/alkes_mms/eco.tcl) rebuilds the power
+grid, repairs slew, then setup and hold in capture, shift and func on
+sign-off's parasitics, and reroutes. Its timer read every mode clean on
+route-7 before rerouting (setup +10.1 ps, hold +15.0 ps). Two of its runs
+stopped in detailed routing on a pin without an access point (DRT-1231),
+whose name the retry did not parse. That is fixed, and the stage's result
+has not been signed off yet.
 
 `HASH_LANES` = 4 is the only value built and tested. The SRAM views are
 typical only, so every figure that rests on them is an estimate.
@@ -174,6 +161,8 @@ build/handoff). It takes hours and runs outside CI.
 Other targets: `make bench`, `make slice-place`, `make slice-eco`, `make chains`,
 `make scan-shift LEVEL=alkes_slice`, `make shift-ir-slice`, `make own-checks`,
 `make top-views`, `make top-grt`, `make cases` (regenerates tests/cases),
-`make gear`. `make top-eco` repairs the routed top's timing in every mode on
-sign-off's parasitics and reroutes it. It has not yet run to a database (see
-runs/alkes_mms/rebuild.rst).
+`make gear`, `make well-taps`, `make sram-pads` (each with a `-selftest`).
+`make top-eco` rebuilds the routed top's power grid, repairs its timing in
+every mode on sign-off's parasitics (`signoff run signoff/alkes_mms.toml -D
+top_stage=base --only parasitics --out build/signoff/alkes_mms_routed`) and
+reroutes it. The sign-off configuration reads the ECO's database.
