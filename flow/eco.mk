@@ -3,7 +3,7 @@
 ECO_VARIANT  ?= eco
 ECO_RESULTS   = $(TOP_WORK)/results/asap7/alkes_mms/$(ECO_VARIANT)
 ECO_INPUT_DB ?= $(TOP_RESULTS)/6_final.odb
-ECO_SPEF_DIR ?= $(CURDIR)/build/signoff/alkes_mms_routed/parasitics
+ECO_SPEF_DIR ?= $(CURDIR)/build/signoff/alkes_mms/parasitics
 ECO_MAKE      = $(TOP_MAKE) FLOW_VARIANT=$(ECO_VARIANT)
 
 .PHONY: top-eco

@@ -31,10 +31,6 @@ step slice_layout make slice-eco
 step slice_views make top-views
 step top_layout make top-final
 
-# Repair the routed top on sign-off's parasitics of it, then route the repairs
-step top_parasitics signoff run signoff/alkes_mms.toml -D top_stage=base --only parasitics \
-  --out build/signoff/alkes_mms_routed
-step top_eco make top-eco ECO_SPEF_DIR="$PWD/build/signoff/alkes_mms_routed/parasitics"
 if [ "$failed" -ne 0 ]; then
   printf '%s\n' "${results[@]}"
   echo "signoff: a level did not build"

@@ -6,10 +6,10 @@ patience = 4
 # The four scan clocks come from one tester clock, 2.5 ns apart.
 related_clocks = [["scan_clk0", "scan_clk1", "scan_clk2", "scan_clk3"]]
 
-# The final database is the routed top after its timing ECO (make top-eco). The ECO's
-# input, the routed top before it, is read with -D top_stage=base.
+# The routed top (make top-final). The timing ECO's database (make top-eco) is read
+# with -D top_stage=eco.
 [vars]
-top_stage = "eco"
+top_stage = "base"
 
 [files]
 synth = "build/flow/alkes_mms/results/asap7/alkes_mms/base/1_2_yosys.v"

@@ -6,8 +6,8 @@ patience = 4
 
 [files]
 synth = "build/flow/alkes_mms/results/asap7/alkes_mms/base/1_2_yosys.v"
-odb = "build/flow/alkes_mms/results/asap7/alkes_mms/eco/6_final.odb"
-gds = "build/flow/alkes_mms/results/asap7/alkes_mms/eco/6_final.gds"
+odb = "build/flow/alkes_mms/results/asap7/alkes_mms/base/6_final.odb"
+gds = "build/flow/alkes_mms/results/asap7/alkes_mms/base/6_final.gds"
 
 # shift power, measured once every chain holds random data
 [power]

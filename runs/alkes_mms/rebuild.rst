@@ -502,3 +502,45 @@ to M7 is unchanged. M7 every 5.4 um also moved the trimmed ends of 325 M6
 strap pieces in the channels and near the die's east edge, which the routed
 signal wires were not clear of. That change is left for the next floorplan,
 and the top's IR stays open above its 2.1% share.
+
+ECO on route-7 (eco-1)
+----------------------
+
+``make top-eco`` ran on route-7's database and sign-off's SS and FF
+parasitics, at 12 threads (68 minutes). Before rerouting, its timer read
+every mode clean:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - power grid
+     - rebuilt with M9 12 um and M8 every 6.25 um, 184,826 shapes below M8 unchanged
+   * - slew repair
+     - 173 slew misses, 121 buffers, 24 cells resized
+   * - column 0's test clock
+     - 6 more delay buffers (hold out of slices 0 and 1 from -51.7 to +21.7 ps)
+   * - capture, shift, func repair
+     - 1,314 and 1 hold buffers, then setup from -106.7 to +10.1 ps
+   * - after the repairs (sign-off's parasitics, estimates on changed nets)
+     - setup +10.1 ps at SS, hold +15.0 ps at FF in every mode
+   * - changed
+     - 1,686 cells added, 3,692 nets rerouted
+
+Its detailed route stopped in the second pass with DRT-1231 on
+``u_column_bank_1/beat_data_out[137]$_DFF_P_/SE``, as in the two earlier
+runs. The retry had failed to find that instance because it removed the
+escapes from the logged name. With the name as logged, it destroyed that
+net's wires and routed again. The router then stalled at 384 violations
+(148 M2 shorts, end-of-line and spacing faults), 70% of them at column bank
+2's west edge (x = 480 to 520 um), where global route had left its overflow
+and where many of the new buffers went. On its own extraction the routed
+result read -3,039 ps of setup at SS: ``u_column_bank_2/summary_0[69]``
+drives 143 fF with a slew of 1,012 ps there.
+
+The result is not usable, so it was not signed off and route-7 stays the
+recorded database. The sign-off configuration reads route-7 by default and
+the ECO's database with ``-D top_stage=eco``. What the next pass needs is
+room at column bank 2's west edge before the ECO adds cells there: the
+global route's 211 tracks of overflow sit exactly where the router stalled.

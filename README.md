@@ -50,7 +50,7 @@ signoff/pending.
 | Slew, capacitance | Liberty's limits | met in the slice; 26 pins over at the top (open) | signoff electrical |
 | Static IR per rail, slice, functional | 0.3% at peak | 0.262% (1.84 mV) | signoff ir |
 | Static IR per rail, slice, shift | 0.3% | 0.068% | make shift-ir-slice |
-| Static IR per rail, top, functional | 2.1% at peak | 4.9% on the grid of route-7, 3.3% with the wider M8 and M9 of the ECO stage (open) | signoff ir, runs/alkes_mms/rebuild.rst |
+| Static IR per rail, top, functional | 2.1% at peak | 4.9% on route-7's grid, 3.3% in a trial with the wider M8 and M9 that the grid script now builds (open) | signoff ir, runs/alkes_mms/rebuild.rst |
 | Static IR per rail, top, shift | 2.1% | 2.08% on VDD at 237 mW on route-5 (open) | make shift-ir-top |
 | SLVT share | at most 35% of cells | 7.6% in the slice, 7.0% in the top, 7.5% in the block (route-5) | make slvt-share |
 | Slice utilization | 54% planned | 51.8% | make partition-shape |
@@ -89,17 +89,18 @@ comparison, mutants, coverage, power, grid, routing, constraint checks and the
 block's clock insertion and skew pass. Open, and listed in signoff/pending
 with their figures:
 
-* Timing before the ECO: setup -90.7 ps at SS and hold -58.0 ps at FF in every
-  mode. The tree step now repairs hold in shift and capture as well as func.
-  `make top-eco` repairs the rest on sign-off's parasitics (see below).
+* Timing: setup -90.7 ps at SS and hold -58.0 ps at FF in every mode. The tree
+  step now repairs hold in shift and capture as well as func. The ECO stage
+  that should repair the rest does not yet give a usable database (see below).
 * Clock slew: 151.6 ps at TT on column bank 3's registers, whose leaf net
   spans 165 um of the spine.
 * Slew: 26 pins at column bank 2's `beat_data_out` registers, and one chain
   output (`scan_out[65]`) without a buffer.
 * IR: 4.9% on each rail at 576 mW, twice the power that the grid was sized
   for. M9 straps of 12 um and M8 pairs every 6.25 um bring it to 3.3% (trial
-  run), and M7 pairs every 5.4 um as well to 2.5%. The ECO stage rebuilds the
-  grid with the first change. The M7 change needs a new floorplan.
+  run), and M7 pairs every 5.4 um as well to 2.5%. The grid script now builds
+  the first change, which route-7 was not built with. The M7 change is not
+  made yet, since on a routed top it moves M6 strap ends.
 * DRC marks 14,597 M4.W.3 faults on the lone M4 pads of the slice's SRAM
   supply vias, and LVS 3,464 n-wells without a tap, all at one x inside
   `u_slice_6`. Both stand as `tool:` rows. In the first, the top's run does not
@@ -108,15 +109,19 @@ with their figures:
   other slices. The project's own checks stand in: `make sram-pads` finds every
   M4 pad over the SRAMs on a supply pin of its own net, and `make well-taps`
   finds a tap in every n-well of the top's GDS.
-* Flat timing has not been run on route-7.
+* Flat timing of both levels (`make flat-timing`, route-7) agrees with
+  sign-off: setup -90.7 ps at SS, hold -58.0 ps at FF, and -54.3 ps in shift
+  at FF from slice 0 into column bank 0.
 
 The ECO stage (`make top-eco`, flow/alkes_mms/eco.tcl) rebuilds the power
 grid, repairs slew, then setup and hold in capture, shift and func on
-sign-off's parasitics, and reroutes. Its timer read every mode clean on
-route-7 before rerouting (setup +10.1 ps, hold +15.0 ps). Two of its runs
-stopped in detailed routing on a pin without an access point (DRT-1231),
-whose name the retry did not parse. That is fixed, and the stage's result
-has not been signed off yet.
+sign-off's parasitics, and reroutes. On route-7 its timer read every mode
+clean before rerouting (setup +10.1 ps, hold +15.0 ps). Its detailed route
+then stalled at 384 violations at column bank 2's west edge, where global
+route had left its overflow and most of the new buffers went, and its own
+extraction read -3,039 ps of setup there. It was not signed off, and route-7
+stays the signed-off database (runs/alkes_mms/rebuild.rst, eco-1). Room at
+that edge is the next step.
 
 `HASH_LANES` = 4 is the only value built and tested. The SRAM views are
 typical only, so every figure that rests on them is an estimate.
@@ -163,6 +168,6 @@ Other targets: `make bench`, `make slice-place`, `make slice-eco`, `make chains`
 `make top-views`, `make top-grt`, `make cases` (regenerates tests/cases),
 `make gear`, `make well-taps`, `make sram-pads` (each with a `-selftest`).
 `make top-eco` rebuilds the routed top's power grid, repairs its timing in
-every mode on sign-off's parasitics (`signoff run signoff/alkes_mms.toml -D
-top_stage=base --only parasitics --out build/signoff/alkes_mms_routed`) and
-reroutes it. The sign-off configuration reads the ECO's database.
+every mode on the parasitics of the last `signoff run signoff/alkes_mms.toml`
+(build/signoff/alkes_mms/parasitics) and reroutes it. The sign-off configuration reads the routed top, and the ECO's
+database with `-D top_stage=eco`.
