@@ -315,16 +315,17 @@ port edge of every slice faces the spine.
    * - slice outline
      - 185.49 x 123.66 um, core 183.33 x 121.50 um, derived below
    * - channels
-     - 10 um between slices and at the die edges
+     - 10.35 um between slices and at the die edges, so that the slice
+       pitch (195.84 um) is 36 pitches of the M7 straps (5.44 um)
    * - spine
-     - full width, 48.06 um (178 rows), from y = 133.66 to 181.72 um with
+     - full width, 48.06 um (178 rows), from y = 134.01 to 182.07 um with
        the slice as built
    * - die
-     - 791.96 x 315.38 um with the slice as built (185.49 x 123.66 um)
+     - 793.71 x 316.08 um with the slice as built (185.49 x 123.66 um)
    * - slice origins
-     - x = 10 + 195.49 ``c`` um, north row at y = 181.72 um in R0, south row
-       at y = 10 um in MX, snapped to the placement grid by the floorplan
-       script
+     - x = 10.35 + 195.84 ``c`` um, north row at y = 182.07 um in R0, south
+       row at y = 10.35 um in MX, snapped to 0.048 um by the floorplan
+       script (x = 10.368 + 195.84 ``c``)
    * - spine order
      - ingress at the west edge, one column bank and column mux at each
        column centre, lookup, decision, APB and the clock and reset roots at
@@ -420,7 +421,10 @@ core inset (2.16 um) east of the bump centres, still under the pads.
 
 The IR budget below first sized the grid for a peak of 290 mW, with 4.0 um M9 straps and
 M8 pairs every 12.5 um. The routed top draws 576 mW, most of it in the slices,
-and dropped 4.9% on that grid, so M9 and M8 were widened and doubled.
+and dropped 4.9% on that grid, so M9 and M8 were widened and doubled. M7 pairs
+stand every 5.44 um (10.8 um until route-7), with a VDD strap centred over each
+slice, since the analysis draws each slice strap's current at the strap's
+middle.
 Via stacks reach from the M8 straps down through M7 to the slices' M6 straps. A slice has M1 and M2 rails under M5 and M6 straps, and its
 SRAMs' M4 rails are reached from M5. The spine's own cells have M1 and M2
 rails with M5 straps up to M7.
@@ -470,10 +474,12 @@ Die outline
 ~~~~~~~~~~~
 
 The die follows the slice as built, 185.49 x 123.66 um, which is its core of
-183.33 x 121.50 um with 1.08 um all round. The width is 4 x 185.49 + 3 x 10 +
-2 x 10 = 791.96 um, for four slices, three channels and two edge channels. The
-height is 2 x 123.66 + 48.06 + 2 x 10 = 315.38 um, for two slices, the spine
-and two edge channels. The die is 0.2498 mm\ :sup:`2`.
+183.33 x 121.50 um with 1.08 um all round. The width is 4 x 185.49 + 3 x 10.35 +
+2 x 10.35 = 793.71 um, for four slices, three channels and two edge channels.
+The height is 2 x 123.66 + 48.06 + 2 x 10.35 = 316.08 um, for two slices, the
+spine and two edge channels. The die is 0.2509 mm\ :sup:`2`. The channels
+were 10 um until route-7; 10.35 um puts an M7 VDD strap over the centre of
+every slice (see the power grid above).
 
 Spine wires and height
 ~~~~~~~~~~~~~~~~~~~~~~

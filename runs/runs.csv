@@ -34,3 +34,5 @@ alkes_mms,cts-7,clock tree with func and test-mode repair (placement parasitics)
 alkes_mms,grt-10,global route on cts-7 (no repair; overflow at bank 2's west edge),-93.8,,-51.4,211,,,2026-12-24
 alkes_mms,route-7,GDS and sign-off (SIGNOFF FAIL; stale pending rows only),-90.7,-3555.0,-58.0,211,0,5498.8,2026-12-24
 alkes_mms,eco-1,ECO on route-7 (router stalled at 384 violations; not signed off),-3039.0,-180304.6,-21.9,,384,,2026-12-24
+alkes_mms,cts-8,clock tree with fences released after global placement,0.7,,15.0,,,,2026-12-24
+alkes_mms,grt-11,global route on cts-8 (no repair; no overflow),-54.9,,-31.3,0,,,2026-12-24

@@ -87,5 +87,34 @@ proc place_fixed {inst x y} {
   set column [expr {round(double($px - $row_x) / $site_width)}]
   $inst setOrient [$best getOrient]
   $inst setLocation [expr {$row_x + $column * $site_width}] $row_y
+
+  # Step east, a site at a time, off any fixed or locked cell of the row (a well tap)
+  set fixed {}
+  foreach other [$block getInsts] {
+    if {$other ne $inst && [$other getPlacementStatus] in {FIXED FIRM LOCKED}} {
+      set other_box [$other getBBox]
+      if {[$other_box yMin] < $row_y + [[$best getSite] getHeight] && [$other_box yMax] > $row_y} {
+        lappend fixed $other_box
+      }
+    }
+  }
+  for {set step 0} {$step < 100} {incr step} {
+    set box [$inst getBBox]
+    set overlap 0
+    foreach other_box $fixed {
+      if {[$other_box xMin] < [$box xMax] && [$other_box xMax] > [$box xMin]} {
+        set overlap 1
+        break
+      }
+    }
+    if {!$overlap} {
+      break
+    }
+    incr column
+    $inst setLocation [expr {$row_x + $column * $site_width}] $row_y
+  }
+  if {$overlap} {
+    error "no free site near $x $y for [$inst getName]"
+  }
   $inst setPlacementStatus FIRM
 }

@@ -38,9 +38,11 @@ export ADDER_MAP_FILE    :=
 export SYNTH_ARGS         = -noabc
 export ABC_AREA           = 0
 
-# floorplan: slices in two rows of four with 10 um channels between them and at the
+# floorplan: slices in two rows of four with 10.35 um channels between them and at the
 # die edges, and a spine of 178 rows between the rows. The die follows the slice outline.
-export SLICE_CHANNEL     = 10
+# The channel makes the slice pitch (195.84 um) 36 times the M7 strap pitch of 5.44 um, so
+# that a VDD strap of M7 stands over the centre of every slice (flow/alkes_mms/pdn.tcl).
+export SLICE_CHANNEL     = 10.35
 export SPINE_HEIGHT      = 48.06
 SLICE_SIZE              := $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(SLICE_VIEWS)/alkes_slice.lef)
 $(if $(SLICE_SIZE),,$(error no slice outline in $(SLICE_VIEWS)/alkes_slice.lef, run make top-views))
@@ -74,6 +76,9 @@ export BUMP_STRAP_WIDTH  = 12
 export FLOW_TEST_PINS_FREE = 1
 export PLACE_DENSITY     = 0.45
 export PRE_GLOBAL_PLACE_TCL = $(ALKES_FLOW)/place_hooks.tcl
+# The fences are released before the first legalization (flow/alkes_mms/fences.tcl), so
+# that repair and clock buffers stay where they are put.
+export PRE_DETAIL_PLACE_TCL = $(ALKES_FLOW)/fences.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 # The detailed placement optimizer ignores regions and moved 21 cells out of the

@@ -8,6 +8,45 @@ estimate_parasitics -placement
 report_clock_skew
 report_clock_latency
 
+# Give each register that the tree builder hung on a branch net, beside the next level's
+# buffers, a buffer of its own. In route-7 one register of column bank 3 shared such a
+# net, 165 um long, with five leaf buffers and read 151.6 ps of clock slew at TT, against
+# 60 ps. Its own buffer also gives it the level that its neighbours have.
+set branch_count 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set buffers 0
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match clkbuf_* [$inst getName]]} {
+      incr buffers
+    } elseif {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
+      lappend registers $iterm
+    }
+  }
+  if {$buffers == 0} {
+    continue
+  }
+  foreach iterm $registers {
+    set inst [$iterm getInst]
+    set location [$inst getLocation]
+    incr branch_count
+    insert_buffer -net [get_name [get_nets -of_objects [get_pins [$inst getName]/[[$iterm getMTerm] getName]]]] \
+      -load_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]] -buffer_cell BUFx4_ASAP7_75t_SL \
+      -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]] \
+      -buffer_name clock_branch_buffer_$branch_count -net_name clock_branch_buffer_${branch_count}_out
+    puts "clock tree: [$inst getName] on branch net [$net getName] given a buffer of its own"
+  }
+}
+puts "clock tree: $branch_count registers on branch nets given a buffer"
+estimate_parasitics -placement
+
 # Return the mean late arrival at the register clock pins of a clock, slices left out.
 proc mean_register_arrival {clock_name} {
   set total 0.0

@@ -8,6 +8,7 @@ set chain_count 9
 set chain_limit 800
 set ::lane_width [ord::microns_to_dbu 4.0]
 set lockup_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_L]
+set ::port_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 
 # Follow a clock pin up through buffers and clock gates to its root mux.
 proc clock_root_of {iterm root_keys} {
@@ -243,10 +244,18 @@ for {set index 0} {$index < $chain_count} {incr index} {
     }
   }
 
-  # Move scan_out from its tie to the last flop
+  # Move scan_out from its tie to a buffer after the last flop. The flow buffers its ports
+  # at the floorplan, before the chains exist, and route-7's scan_out[65] was driven by
+  # its last flop alone.
   set port [$block findBTerm "scan_out\[$chain\]"]
   set old_net [$port getNet]
   $port disconnect
+  set buffer [odb::dbInst_create $block $::port_buffer_master "scan_out_buffer_$chain"]
+  $buffer setLocation {*}[$last getLocation]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $previous
+  set previous [odb::dbNet_create $block "scan_out_buffer_${chain}_out"]
+  [$buffer findITerm Y] connect $previous
   $port connect $previous
   if {$old_net ne "NULL"} {
     remove_dead_driver $old_net

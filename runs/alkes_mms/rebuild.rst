@@ -544,3 +544,52 @@ recorded database. The sign-off configuration reads route-7 by default and
 the ECO's database with ``-D top_stage=eco``. What the next pass needs is
 room at column bank 2's west edge before the ECO adds cells there: the
 global route's 211 tracks of overflow sit exactly where the router stalled.
+
+Fences released after global placement, M7 over the slice centres (cts-8, grt-11)
+---------------------------------------------------------------------------------
+
+Read on route-7's database before this rebuild:
+
+- No cell outside a fence's group stood inside any fence, and the 3 um strips
+  on either side of each fence held hundreds of them: 592 west and 541 east
+  of column bank 2's fence (259 buffers, 221 hold cells, 22 scan flops among
+  them), 1,151 west of the ingress fence. The legalizer had moved every
+  repair and clock buffer that stood inside a fence out to its edge. This is
+  where grt-10 overflowed and where eco-1's router stalled.
+- The hold miss of -58 ps at FF (``u_lookup.result_age[19]`` into
+  ``u_decision.decision_word[16]/SI``) is clock skew. With placement
+  parasitics, cts-7 read +16.9 ps on that path; on route-7's extraction the
+  capture clock was 90 ps later than the launch clock, because three nets
+  of the decision word's gated tree took 70.6, 52.0 and 75.2 ps where the
+  estimate gave 39.4, 33.8 and 34.7 ps. The top's clock nets were routed
+  27% on M2, 25% on M3, 32% on M4 and 15% on M5 and M6, where the estimate
+  assumes M5 and M6 (the routed lengths come from ``report_wire_length``).
+- The 68 clock pins over 60 ps at TT are 67 registers at 60 to 70 ps on
+  leaf nets, most of them in column bank 1, and one register of column bank
+  3 that the tree builder had hung on a branch net of 165 um, at 151.6 ps.
+
+Changes, then a rebuild from the floorplan at 12 threads:
+
+- The fences are released before the first legalization
+  (flow/alkes_mms/fences.tcl, PRE_DETAIL_PLACE_TCL). Adding the cells to the
+  fence's group instead stopped the legalizer (DPL-0017 on a fenced
+  register), and an inclusive region was legalized as an exclusive one
+  (the same 7,577 um of displacement); with the regions removed the
+  displacement was 4,710 um.
+- Channels of 10.35 um (were 10) make the slice pitch 195.84 um, 36 times
+  an M7 pair pitch of 5.44 um (was 10.8 um), and pdn.tcl centres a VDD
+  strap over each slice, since the IR analysis draws each slice strap's
+  current at its middle. pdn.tcl checks the alignment of all eight slices.
+- The clock roots step off locked well taps (the core root overlapped one
+  with the new die width).
+- Each top chain's ``scan_out`` is driven by a buffer of its own.
+- A register on a branch net of the tree gets a buffer of its own (none
+  was found in cts-8).
+
+Tree step (cts-8): APB root 10 delay buffers, func repair 5,601 hold buffers,
+column 0's test clock 5 delay buffers, shift 77 and capture 231 hold
+buffers, then func setup +0.7 ps and hold +15.0 ps on placement parasitics.
+
+Global route (grt-11): no overflow on any layer (grt-10: 211 tracks), in
+54 s (6 min 51 s). Before repair the step read setup -54.9 ps and hold
+-31.3 ps on global-route parasitics (grt-10: -93.8 and -51.4).
