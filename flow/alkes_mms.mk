@@ -84,7 +84,8 @@ TOP_SLICE_VIEWS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(SLICE_CONFIG) WORK_HOM
 # feed points, so they are kept beside the flow rather than in the build.
 top-bumps:
 	python3 flow/alkes_mms/bumps.py --pitch $(call TOP_SETTING,BUMP_PITCH) --pad $(call TOP_SETTING,BUMP_PAD) \
-	  --core-inset $(call TOP_SETTING,CORE_INSET) --strap-width $(call TOP_SETTING,BUMP_STRAP_WIDTH) \
+	  --strap-width $(call TOP_SETTING,BUMP_STRAP_WIDTH) --strap-spacing $(call TOP_SETTING,BUMP_STRAP_SPACING) \
+	  --strap-count $(call TOP_SETTING,BUMP_STRAP_COUNT) \
 	  --die-area "$$($(TOP_MAKE) -s print-DIE_AREA | sed -n 's/^DIE_AREA: *//p')" \
 	  --output $(CURDIR)/flow/alkes_mms/bumps.toml --csv $(TOP_WORK)/bumps.csv
 

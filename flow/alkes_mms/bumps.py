@@ -28,13 +28,22 @@ def bump_array(args):
     return bumps
 
 
+def strap_offsets(args):
+    # Centres of one rail's M9 straps through a bump column, from the column centre:
+    # VDD's west of it, VSS's east, the first of each half a spacing from the centre.
+    step = args.strap_width + args.strap_spacing
+    return [args.strap_spacing / 2 + args.strap_width / 2 + index * step for index in range(args.strap_count)]
+
+
 def pad_points(args, net, x, y):
-    # Feed each bump over its pad: along its own rail's M9 strap, every 2.5 um over the
-    # pad's length. VDD lies west of the column centre, VSS east. pdngen counts the strap
-    # offsets from the core's corner, so the straps stand the core inset east of the bump
-    # centres, both still under the pad.
+    # Feed each bump over its pad: along every strap of its own rail that lies wholly
+    # under the pad, every 2.5 um over the pad's length. The grid script centres the
+    # straps on the bump columns in die coordinates.
     side = -1 if net == "VDD" else 1
-    xs = [x + args.core_inset + side * (args.strap_width + args.strap_spacing) / 2]
+    xs = [x + side * offset for offset in strap_offsets(args)
+          if offset + args.strap_width / 2 <= args.pad / 2]
+    if not xs:
+        sys.exit("no strap lies wholly under a pad")
     steps = int(args.pad // 2.5)
     ys = [y - args.pad / 2 + index * args.pad / steps for index in range(steps + 1)]
     return [(px, py) for px in xs for py in ys]
@@ -45,10 +54,10 @@ def main():
     parser.add_argument("--die-area", required=True, help="die as 'x0 y0 x1 y1' in um")
     parser.add_argument("--pitch", type=float, default=50.0)
     parser.add_argument("--pad", type=float, default=25.0)
-    parser.add_argument("--strap-width", type=float, default=4.0)
+    parser.add_argument("--strap-width", type=float, default=2.0)
     parser.add_argument("--strap-spacing", type=float, default=1.0)
+    parser.add_argument("--strap-count", type=int, default=6, help="straps of each rail through a bump column")
     parser.add_argument("--layer", default="M9")
-    parser.add_argument("--core-inset", type=float, default=0.0, help="core corner's offset from the die's, in um")
     parser.add_argument("--csv", help="also write the bump list here")
     parser.add_argument("--output", required=True, help="TOML fragment for [power]")
     args = parser.parse_args()
@@ -60,8 +69,8 @@ def main():
     if not bumps:
         sys.exit("no bump fits the die")
 
-    lines = [f"# {len(bumps)} bumps at {args.pitch:g} um, each fed over its {args.pad:g} um pad on its "
-             f"{args.strap_width:g} um {args.layer} strap, written by flow/alkes_mms/bumps.py", "[power]"]
+    lines = [f"# {len(bumps)} bumps at {args.pitch:g} um, each fed over its {args.pad:g} um pad on its own rail's "
+             f"{args.strap_width:g} um {args.layer} straps, written by flow/alkes_mms/bumps.py", "[power]"]
     for net in ("VDD", "VSS"):
         points = []
         for bump_net, _, _, x, y in bumps:

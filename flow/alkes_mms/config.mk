@@ -68,9 +68,13 @@ export POST_GLOBAL_PLACE_TCL = $(ALKES_FLOW)/scan_stitch.tcl
 # power bumps: 50 um array centred on the die, 25 um pads
 export BUMP_PITCH        = 50
 export BUMP_PAD          = 25
-# M9 straps of a pair under each pad, 12 um each. At 4 um the top dropped 4.9% on each
-# rail at 576 mW (route-7), twice the power that the grid was first sized for.
-export BUMP_STRAP_WIDTH  = 12
+# M9 straps through each bump column: six of VDD west of the column centre and six of VSS
+# east of it, each 2 um wide (the kit's largest M9 width) and 1 um apart. With a pair of
+# 4 um straps the top dropped 4.9% on each rail at 576 mW (route-7), twice the power that
+# the grid was first sized for. Pairs of 12 um straps (route-8) broke M9's width limit.
+export BUMP_STRAP_WIDTH  = 2
+export BUMP_STRAP_SPACING = 1
+export BUMP_STRAP_COUNT  = 6
 
 # placement
 export FLOW_TEST_PINS_FREE = 1

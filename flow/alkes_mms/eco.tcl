@@ -135,6 +135,84 @@ read_mode func $signoff_spef
 log_cmd repair_design_helper
 report_mode repaired_drv func
 
+# Split the tree's leaf nets whose registers see a slow clock edge. Sign-off holds
+# clock slew to 60 ps at TT. Route-8 had 50 register clock pins over it, on leaf nets
+# of up to 21 registers and on leaf nets whose registers the tree builder had
+# gathered over 200 um (column banks 2 and 3). At SS those pins read 5 to 7% above
+# TT, so a leaf net is split when a register reads more than 55 ps at SS. The
+# registers are divided in two along the net's longer side, and the far half gets a
+# copy of the leaf buffer, fed from the same net and placed at their centre, so that
+# both halves keep the tree's depth.
+set split_limit 55.0
+set split_count 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+    } elseif {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
+      lappend sinks $iterm
+    }
+  }
+  if {$driver eq "" || [llength $sinks] < 2 || ![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  set worst 0.0
+  foreach iterm $sinks {
+    set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set slew [get_property $pin slew_max_rise]
+    if {$slew ne "" && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  if {$worst <= $split_limit} {
+    continue
+  }
+  set xs [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 0}]
+  set ys [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set driver_location [lindex [$driver getLocation] $axis]
+  set ordered [lsort -command [list apply {{axis a b} {
+    expr {[lindex [[$a getInst] getLocation] $axis] - [lindex [[$b getInst] getLocation] $axis]}
+  }} $axis] $sinks]
+  set half [expr {[llength $ordered] / 2}]
+  set low [lrange $ordered 0 [expr {$half - 1}]]
+  set high [lrange $ordered $half end]
+  # the half farther from the driver gets the new buffer
+  set low_far [expr {abs([lindex [[[lindex $low 0] getInst] getLocation] $axis] - $driver_location)}]
+  set high_far [expr {abs([lindex [[[lindex $high end] getInst] getLocation] $axis] - $driver_location)}]
+  set moved [expr {$high_far >= $low_far ? $high : $low}]
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $moved {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  incr split_count
+  set copy [odb::dbInst_create $block [$driver getMaster] "clock_split_$split_count"]
+  $copy setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+  $copy setPlacementStatus PLACED
+  [$copy findITerm A] connect [[$driver findITerm A] getNet]
+  set copy_net [odb::dbNet_create $block "clock_split_${split_count}_out"]
+  $copy_net setSigType CLOCK
+  [$copy findITerm Y] connect $copy_net
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  puts [format "eco: clock net %s split, %.1f ps at SS, %d of %d registers to clock_split_%d" \
+    [$net getName] $worst [llength $moved] [llength $sinks] $split_count]
+}
+puts "eco: $split_count clock leaf nets split"
+global_connect
+
 # Delay column 0's test clock to the top's tree. In shift and capture, slices 0 and 1
 # share scan_clk0 with the top, but their clock reaches the column mux straight from
 # the pin while the top's registers sit below the core tree, which is balanced to the

@@ -63,13 +63,26 @@ set m8_step [expr {$m8_width + $m8_spacing}]
 add_pdn_stripe -grid top -layer M8 -nets {VDD VSS} -width $m8_width -spacing $m8_spacing \
   -pitch $m8_pitch -offset [expr {fmod($bump_y0 - $m8_step / 2.0, $m8_pitch)}]
 
-# Add an M9 pair through every bump column, VDD west of the column centre and VSS east
-# of it, so that both rails pass under every pad of the checkerboard
+# Add M9 straps through every bump column: BUMP_STRAP_COUNT of VDD west of the column
+# centre and as many of VSS east of it, so that both rails pass under every pad of the
+# checkerboard. Each strap is at most 2 um wide, M9's width limit. Offsets count from
+# the core's corner, so the die's bump centres are moved by the core inset.
 set m9_width $::env(BUMP_STRAP_WIDTH)
-set m9_spacing 1.0
-set m9_step [expr {$m9_width + $m9_spacing}]
-add_pdn_stripe -grid top -layer M9 -nets {VDD VSS} -width $m9_width -spacing $m9_spacing \
-  -pitch $bump_pitch -offset [expr {$bump_x0 - $m9_step / 2.0}]
+set m9_spacing $::env(BUMP_STRAP_SPACING)
+set core_inset [expr {[ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] xMin]] - [ord::dbu_to_microns [$die xMin]]}]
+# One command for both rails, their straps listed west to east: VDD's, then VSS's, all
+# a spacing apart. Straps given one command each lost every second one, and with one
+# command for each rail the VSS strap next to the column centre was dropped. The first
+# net of a command is centred on the offset and each next one a width and a spacing
+# further east.
+set m9_count $::env(BUMP_STRAP_COUNT)
+set m9_far [expr {$m9_spacing / 2.0 + $m9_width / 2.0 + ($m9_count - 1) * ($m9_width + $m9_spacing)}]
+set m9_offset [expr {$bump_x0 - $core_inset - $m9_far}]
+if {$m9_offset < 0} {
+  error "pdn: the first bump column's M9 straps start $m9_offset um west of the core"
+}
+add_pdn_stripe -grid top -layer M9 -nets [concat [lrepeat $m9_count VDD] [lrepeat $m9_count VSS]] \
+  -width $m9_width -spacing $m9_spacing -pitch $bump_pitch -offset $m9_offset
 
 # Connect the layers; V6 and V8 arrays need a wider cut pitch than pdngen's own
 add_pdn_connect -grid top -layers {M1 M2}
