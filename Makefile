@@ -22,6 +22,11 @@ bench:
 	signoff run signoff/alkes_mms.toml --only lock,design,bench
 	signoff run signoff/alkes_slice.toml --only lock,design,bench
 
+# The top's final database: the timing ECO's (make top-eco) on the routed top. Set
+# TOP_STAGE=base for the routed top before its ECO.
+TOP_STAGE ?= eco
+export TOP_STAGE
+
 -include flow/alkes_slice.mk
 -include flow/alkes_mms.mk
 -include flow/checks.mk

@@ -6,7 +6,7 @@ ECO_INPUT_DB ?= $(TOP_RESULTS)/6_final.odb
 ECO_SPEF_DIR ?= $(CURDIR)/build/signoff/alkes_mms/parasitics
 ECO_MAKE      = $(TOP_MAKE) FLOW_VARIANT=$(ECO_VARIANT)
 
-.PHONY: top-eco
+.PHONY: top-eco top-eco-reroute
 
 # timing repair of the routed top on sign-off's parasitics, then the final report and
 # GDS of the repaired database
@@ -15,5 +15,11 @@ top-eco:
 	$(ECO_MAKE) ECO_INPUT_DB=$(ECO_INPUT_DB) ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
 	  ECO_SDC=$(CURDIR)/constraints/alkes_mms.sdc \
 	  run RUN_SCRIPT=$(CURDIR)/flow/alkes_mms/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	$(MAKE) top-eco-reroute
+
+# second routing pass of the ECO where its own router left markers, then the final
+# report and GDS
+top-eco-reroute:
+	$(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/alkes_mms/eco_reroute.tcl RUN_LOG_NAME_STEM=6_eco_reroute
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO_MAKE) do-6_report do-gds

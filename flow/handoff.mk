@@ -4,7 +4,7 @@ HANDOFF_DIR ?= $(CURDIR)/build/handoff
 HANDOFF_SLICE = $(HANDOFF_DIR)/alkes_slice
 HANDOFF_TOP = $(HANDOFF_DIR)/alkes_mms
 HANDOFF_SLICE_RESULTS = $(CURDIR)/build/flow/alkes_slice/results/asap7/alkes_slice/base
-HANDOFF_TOP_RESULTS = $(CURDIR)/build/flow/alkes_mms/results/asap7/alkes_mms/base
+HANDOFF_TOP_RESULTS = $(CURDIR)/build/flow/alkes_mms/results/asap7/alkes_mms/$(TOP_STAGE)
 HANDOFF_SLICE_VIEWS = $(CURDIR)/build/flow/alkes_mms/slice_views
 
 .PHONY: handoff handoff-slice handoff-top

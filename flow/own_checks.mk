@@ -6,7 +6,7 @@ export FLOW_HOME
 
 OWN_DIR ?= $(CURDIR)/build/own_checks
 OWN_SLICE_RESULTS ?= $(CURDIR)/build/flow/alkes_slice/results/asap7/alkes_slice/base
-OWN_TOP_RESULTS ?= $(CURDIR)/build/flow/alkes_mms/results/asap7/alkes_mms/base
+OWN_TOP_RESULTS ?= $(CURDIR)/build/flow/alkes_mms/results/asap7/alkes_mms/$(TOP_STAGE)
 OWN_SLICE_DB ?= $(OWN_SLICE_RESULTS)/6_final.odb
 OWN_TOP_DB ?= $(OWN_TOP_RESULTS)/6_final.odb
 OWN_LEVELS ?= slice top

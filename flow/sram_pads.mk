@@ -12,7 +12,7 @@ SRAM_PADS_LEFS ?= $(foreach macro,$(SRAM_PADS_MACROS),$(SRAM_PADS_PLATFORM)/lef/
 SRAM_PADS_SLICE_RESULTS ?= $(CURDIR)/build/flow/alkes_slice/results/asap7/alkes_slice/base
 SRAM_PADS_SLICE_GDS ?= $(SRAM_PADS_SLICE_RESULTS)/6_final.gds
 SRAM_PADS_DEF ?= $(SRAM_PADS_SLICE_RESULTS)/6_final.def
-SRAM_PADS_GDS ?= $(CURDIR)/build/flow/alkes_mms/results/asap7/alkes_mms/base/6_final.gds
+SRAM_PADS_GDS ?= $(CURDIR)/build/flow/alkes_mms/results/asap7/alkes_mms/$(TOP_STAGE)/6_final.gds
 SRAM_PADS_REPORT ?= runs/alkes_mms/sram_pads.txt
 SRAM_PADS_WORK ?= $(CURDIR)/build/sram_pads
 

@@ -2,7 +2,7 @@
 
 WELL_TAPS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 WELL_TAPS_PLATFORM ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
-WELL_TAPS_RESULTS ?= $(CURDIR)/build/flow/alkes_mms/results/asap7/alkes_mms/base
+WELL_TAPS_RESULTS ?= $(CURDIR)/build/flow/alkes_mms/results/asap7/alkes_mms/$(TOP_STAGE)
 WELL_TAPS_GDS ?= $(WELL_TAPS_RESULTS)/6_final.gds
 WELL_TAPS_DEF ?= $(WELL_TAPS_RESULTS)/6_final.def
 WELL_TAPS_REPORT ?= runs/alkes_mms/well_taps.txt

@@ -30,6 +30,10 @@ step() {
 step slice_layout make slice-eco
 step slice_views make top-views
 step top_layout make top-final
+# the timing ECO on the routed top, on sign-off's own extraction of it
+step top_parasitics signoff run signoff/alkes_mms.toml -D top_stage=base --only parasitics \
+  --out build/signoff/alkes_mms_base
+step top_eco make top-eco ECO_SPEF_DIR="$PWD/build/signoff/alkes_mms_base/parasitics"
 
 if [ "$failed" -ne 0 ]; then
   printf '%s\n' "${results[@]}"

@@ -6,10 +6,10 @@ patience = 4
 # The four scan clocks come from one tester clock, 2.5 ns apart.
 related_clocks = [["scan_clk0", "scan_clk1", "scan_clk2", "scan_clk3"]]
 
-# The routed top (make top-final). The timing ECO's database (make top-eco) is read
-# with -D top_stage=eco.
+# The timing ECO's database (make top-eco) on the routed top. The routed top before
+# its ECO (make top-final) is read with -D top_stage=base.
 [vars]
-top_stage = "base"
+top_stage = "eco"
 
 [files]
 synth = "build/flow/alkes_mms/results/asap7/alkes_mms/base/1_2_yosys.v"

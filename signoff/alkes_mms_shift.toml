@@ -4,10 +4,14 @@ name = "alkes_mms-shift"
 design = "designs/alkes_mms_shift.json"
 patience = 4
 
+# The timing ECO's database, as in the functional configuration
+[vars]
+top_stage = "eco"
+
 [files]
 synth = "build/flow/alkes_mms/results/asap7/alkes_mms/base/1_2_yosys.v"
-odb = "build/flow/alkes_mms/results/asap7/alkes_mms/base/6_final.odb"
-gds = "build/flow/alkes_mms/results/asap7/alkes_mms/base/6_final.gds"
+odb = "build/flow/alkes_mms/results/asap7/alkes_mms/$top_stage/6_final.odb"
+gds = "build/flow/alkes_mms/results/asap7/alkes_mms/$top_stage/6_final.gds"
 
 # shift power, measured once every chain holds random data
 [power]

@@ -322,83 +322,17 @@ log_cmd global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 report_mode global_route func
 
-# Route in detail. The router can stop with DRT-1231 on a pin without an access
-# point, on nets that the ECO did not touch. Their wires are destroyed and the
-# router runs again. The message does not reach the captured output, so the pins
-# are also read from the run's log.
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route {*}$route_args} message]
-  set route_log [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  if {$attempt >= 5 || ![string match *DRT-1231* $message]} {
-    error $message
-  }
-  # Give the log's pipe time to catch up with the router's message
-  flush stdout
-  after 5000
-  set run_log [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
-  if {[file readable $run_log]} {
-    set channel [open $run_log]
-    append route_log [read $channel]
-    close $channel
-  }
-  append route_log "\n" $message
-  set rerouted 0
-  set pins [concat [regexp -all -inline {Pin (\S+) does not have access point} $route_log] \
-    [regexp -all -inline {No access point for (\S+) \(} $route_log]]
-  foreach {match pin_name} $pins {
-    set slash [string last / $pin_name]
-    set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $inst_name]]
-    }
-    if {$inst eq "NULL"} {
-      continue
-    }
-    set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
-    if {$iterm eq "NULL"} {
-      continue
-    }
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr rerouted
-    }
-  }
-  if {$rerouted > 0} {
-    puts "eco: DRT-1231, wires of $rerouted nets at pins without access destroyed, routing again"
-  }
-
-  # Route every signal net again from its guides once the pins alone did not help, or
-  # when the log did not name them
-  if {$attempt >= 2 || $rerouted == 0} {
-    set destroyed 0
-    foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr destroyed
-      }
-    }
-    puts "eco: DRT-1231, wires of all $destroyed signal nets destroyed, routing again from the guides"
-  }
-}
+# Route in detail (flow/alkes_mms/eco_route.tcl). The database is written as
+# 6_1_eco.odb, which the second routing pass (eco_reroute.tcl) reads.
+source [file join [file dirname [info script]] eco_route.tcl]
+eco_detailed_route $::env(REPORTS_DIR)/eco_route_drc.rpt
+puts "eco: [eco_route_markers $::env(REPORTS_DIR)/eco_route_drc.rpt] router violations left"
 
 # Fill and connect the supplies
 log_cmd filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_db $::env(RESULTS_DIR)/6_1_eco.odb
 
 # Extract the routed top and report every mode on its own parasitics
 define_process_corner -ext_model_index 0 X
@@ -409,4 +343,4 @@ foreach mode {shift capture func} {
   read_mode $mode $eco_spef
   report_mode routed $mode
 }
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_eco.sdc

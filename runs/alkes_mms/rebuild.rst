@@ -593,3 +593,51 @@ buffers, then func setup +0.7 ps and hold +15.0 ps on placement parasitics.
 Global route (grt-11): no overflow on any layer (grt-10: 211 tracks), in
 54 s (6 min 51 s). Before repair the step read setup -54.9 ps and hold
 -31.3 ps on global-route parasitics (grt-10: -93.8 and -51.4).
+
+Route-8: detailed route on grt-11
+---------------------------------
+
+The detailed router went from 12,701 violations in its first pass to none in
+its sixth. ``signoff run signoff/alkes_mms.toml --only
+slack,clocks,electrical,ir`` on route-8 (not a sign-off run, so not recorded
+in runs/signoff.csv):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - route-7
+     - route-8
+   * - setup at SS (func)
+     - -90.7 ps, 135 endpoints
+     - -43.5 ps, 18 endpoints
+   * - hold at FF (func / shift and capture)
+     - -58.0 ps in each
+     - -33.6 ps, 178 / 337 endpoints
+   * - clock slew at TT
+     - 151.6 ps, 68 pins
+     - 120.0 ps, 50 pins
+   * - slew over the limit at SS
+     - 26 pins
+     - 55 pins
+   * - IR, VDD / VSS
+     - 4.9% / 4.9%
+     - 1.66% / 2.13%
+
+The worst VSS node lies at the centre of ``u_slice_0``, on a slice M6 strap
+0.93 um from the nearest M7 VSS strap, where VDD now has one overhead.
+
+The clock slew misses lie on leaf nets of up to 30 registers, and on leaf
+nets whose registers the tree builder gathered over up to 200 um
+(``clknet_leaf_51_core_clk_regs``: column bank 2 and column bank 3). At SS
+the same pins read 5 to 7% above TT.
+
+Route-8's M9 straps are 12 um wide. The kit's rules allow 2 um on M9
+(M9.W.5 in the flow's deck), so a DRC run on it would fail, and M9 is now
+built as six 2 um straps of each rail through each bump column, 1 um apart.
+Regridded on a copy of route-8's database, with the bumps fed over every
+strap under the pad (``signoff run --only ir``), the drop was 0.58% on VDD
+and 0.70% on VSS, at a clock buffer of the spine (route-8's grid: 1.66% and
+2.13%). pdngen dropped every second strap when each strap had a command of
+its own, and the VSS strap next to the column centre when each rail had
+one, so one command lists both rails' straps.
