@@ -29,7 +29,6 @@ proc read_mode {mode spef_files} {
   set ::env(SIGNOFF_MODE) $mode
   read_sdc $::env(ECO_SDC)
   set_dont_use $::env(DONT_USE_CELLS)
-  unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
   puts "eco: $mode constraints loaded"
 }
 
@@ -262,7 +261,12 @@ foreach mode {capture shift func capture shift func} {
     log_cmd repair_timing -setup -setup_margin $setup_margin -verbose
   }
   if {[worst_slack -min] < $hold_margin} {
+    # The delay cells serve hold repair only. Left free for slew repair (eco-2), they
+    # became repeaters of long wires: an HB1xp67 drove 25 fF at 420 ps of slew.
+    set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+    unset_dont_use $delay_cells
     log_cmd repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
+    set_dont_use $delay_cells
   }
   report_mode repaired $mode
 }
@@ -321,6 +325,21 @@ dict for {name net} $changed_nets {
 log_cmd global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 report_mode global_route func
+
+# Route every signal net again from the global route (ECO_FULL_ROUTE = 1), as the
+# second routing pass did on eco-2: the router's repair around the changed nets alone
+# left 143 markers there that its last passes did not touch. Otherwise only the
+# changed nets are routed.
+if {[env_var_equals ECO_FULL_ROUTE 1]} {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "eco: wires of $destroyed more signal nets destroyed, every net routed again"
+}
 
 # Route in detail (flow/alkes_mms/eco_route.tcl). The database is written as
 # 6_1_eco.odb, which the second routing pass (eco_reroute.tcl) reads.
