@@ -410,18 +410,21 @@ Power grid
 
 Bumps sit on a 50 um array over the whole die, VDD and VSS alternating like a
 checkerboard, 16 columns by 6 rows centred on the die. Each bump has a 25 um
-pad. M9 runs a VDD and a VSS strap, 12.0 um wide, through every bump column,
-VDD on the west side, so that both rails pass under every pad. M8 runs a pair,
-2.0 um wide, through every bump row and seven more pairs between rows, one
-pair every 6.25 um. The two straps of a pair stand 1.0 um apart. Each
-bump feeds its own rail's M9 strap under the pad, which the sign-off
-configuration gives as feed points every 2.5 um along the strap's centre.
-pdngen counts strap offsets from the core's corner, so the straps stand the
-core inset (2.16 um) east of the bump centres, still under the pads.
+pad. M9 runs six VDD straps west of every bump column's centre and six VSS
+straps east of it, each 2.0 um wide (M9's width limit) and 1.0 um apart, so
+that both rails pass under every pad. M8 runs a pair, 2.0 um wide, through
+every bump row and seven more pairs between rows, one pair every 6.25 um. The
+two straps of a pair stand 1.0 um apart. Each bump feeds the four straps of
+its own rail that lie under its pad, which the sign-off configuration gives as
+feed points every 2.5 um along each strap's centre. pdngen counts strap
+offsets from the core's corner; the grid script subtracts the core inset, so
+the M9 straps are centred on the bump columns.
 
 The IR budget below first sized the grid for a peak of 290 mW, with 4.0 um M9 straps and
 M8 pairs every 12.5 um. The routed top draws 576 mW, most of it in the slices,
-and dropped 4.9% on that grid, so M9 and M8 were widened and doubled. M7 pairs
+and dropped 4.9% on that grid, so M9 and M8 were widened and doubled (M9 as
+two 12 um straps on route-8, then as 2 um straps, since 12 um broke M9's width
+limit). M7 pairs
 stand every 5.44 um (10.8 um until route-7), with a VDD strap centred over each
 slice, since the analysis draws each slice strap's current at the strap's
 middle.

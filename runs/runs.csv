@@ -36,3 +36,5 @@ alkes_mms,route-7,GDS and sign-off (SIGNOFF FAIL; stale pending rows only),-90.7
 alkes_mms,eco-1,ECO on route-7 (router stalled at 384 violations; not signed off),-3039.0,-180304.6,-21.9,,384,,2026-12-24
 alkes_mms,cts-8,clock tree with fences released after global placement,0.7,,15.0,,,,2026-12-24
 alkes_mms,grt-11,global route on cts-8 (no repair; no overflow),-54.9,,-31.3,0,,,2026-12-24
+alkes_mms,route-8,GDS (M9 12 um; slack clocks electrical ir checked alone),-43.5,-235.1,-33.6,0,0,,2026-12-25
+alkes_mms,eco-2,timing ECO on route-8 and second routing pass; sign-off (SIGNOFF OPEN),-246.5,-6228.0,-18.3,,0,5648.9,2026-12-25

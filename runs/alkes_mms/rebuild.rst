@@ -634,10 +634,96 @@ the same pins read 5 to 7% above TT.
 
 Route-8's M9 straps are 12 um wide. The kit's rules allow 2 um on M9
 (M9.W.5 in the flow's deck), so a DRC run on it would fail, and M9 is now
-built as six 2 um straps of each rail through each bump column, 1 um apart.
-Regridded on a copy of route-8's database, with the bumps fed over every
-strap under the pad (``signoff run --only ir``), the drop was 0.58% on VDD
-and 0.70% on VSS, at a clock buffer of the spine (route-8's grid: 1.66% and
-2.13%). pdngen dropped every second strap when each strap had a command of
-its own, and the VSS strap next to the column centre when each rail had
-one, so one command lists both rails' straps.
+built as six 2 um straps of each rail through each bump column, 1 um apart,
+with each bump fed over the straps under its pad. pdngen dropped every
+second strap when each strap had a command of its own, and the VSS strap
+next to the column centre when each rail had one, so one command lists both
+rails' straps.
+
+A first trial of this grid on a copy of route-8's database read 0.58% on VDD
+and 0.70% on VSS, and the commit that made the grid (1e20662) gives those
+figures. That trial's configuration named the top's GDS as the slice's, by a
+mistake in the copy; run again with the slice's own GDS it read 2.33% on
+VSS (16.3 mV at ``u_slice_1``'s centre), as eco-2's sign-off did. The six
+2 um straps are therefore worse than one 12 um strap (2.13%) at the slice
+centres, where the VSS M7 strap stands 0.93 um from the node. The next
+floorplan should centre each M7 pair on the slice centre (each strap 0.46 um
+from it); the ECO stage cannot move M7 on a routed top.
+
+ECO on route-8 (eco-2)
+----------------------
+
+``make top-eco`` on route-8 and sign-off's extraction of it, at 12 threads.
+It rebuilt M8 and M9 to the new grid (201,753 shapes below M8 unchanged),
+split 12 clock leaf nets (registers at 55 to 136 ps of clock slew at SS),
+gave column 0's test clock 4 more delay buffers, and repaired capture, shift
+and func: before rerouting, setup +11.8 ps at SS and hold +15.0 ps at FF in
+every mode on sign-off's parasitics with estimates on the changed nets.
+1,294 cells were added and 2,578 nets changed.
+
+Its detailed route stopped once on DRT-1231
+(``u_distributor.desc_credit[3]/SE``), routed again after destroying that
+net's wires, and ended at 143 markers (M2 shorts and spacing, scattered over
+the spine), which its last five passes did not touch (each took under a
+second). A second pass (flow/alkes_mms/eco_reroute.tcl, ``make
+top-eco-reroute``) destroyed every signal wire and routed the top again from
+the ECO's global route: 12,836 markers in the first iteration, none in the
+sixth.
+
+``signoff run signoff/alkes_mms.toml --record`` on the result: SIGNOFF OPEN,
+23 checks passed (grid, routing, power, gatesim, equiv, crossings,
+constrained, sdc and the rest), open ir, drc, lvs, slack, clocks and
+electrical.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - route-7
+     - eco-2
+   * - setup at SS (func)
+     - -90.7 ps, 135 endpoints
+     - -246.5 ps, 55 endpoints (column bank 0's ``answer_rank`` to the
+       lookup unit's ``result_age``; -121.6 ps on the APB crossing's
+       1 ns path)
+   * - hold at FF
+     - -58.0 ps in each mode
+     - -18.3 ps, 40 endpoints in func, 35 in shift and capture
+   * - clock slew at TT
+     - 151.6 ps, 68 pins
+     - 129.4 ps, 11 pins (``u_lookup.request_valid[7]``)
+   * - slew / capacitance over the limit at SS
+     - 26 pins / none
+     - 81 pins / 8 pins, worst at repeaters named ``wire*``
+   * - IR, VDD / VSS
+     - 4.9% / 4.9%
+     - under 2.1% / 2.33%
+   * - DRC
+     - M4.W.3 only, 14,597
+     - M4.W.3 only, 14,745
+   * - LVS
+     - 3,464 wells (tool row)
+     - the same 3,464 wells
+   * - power
+     - 575.6 mW
+     - 575.5 mW
+
+The slew repair ran with the delay cells free, which the ECO frees for hold
+repair, and used HB1xp67 as repeaters of long wires: 67 of the 368
+``wire*`` repeaters in eco-2's netlist are HB1xp67. ``wire22533`` drives
+25 fF at 420 ps of slew on the APB crossing's worst path, and ``wire22600``
+drives 37 fF (limit 23 fF), so that the BUFx16f ``wire16568`` after it sees
+706 ps of slew. The ECO now frees the delay cells for hold repair only,
+and routes every signal net again from its global route (``ECO_FULL_ROUTE``),
+as the second pass did. That run (eco-3) had not finished when these figures
+were written.
+
+Own checks on eco-2: ``make scan-shift LEVEL=alkes_mms`` passed all 73
+chains; ``make slvt-share`` 7.4% in the block; ``make partition-shape``,
+``make well-taps`` (8,553 n-wells, all tapped) and ``make sram-pads``
+(62,528 pads) passed. ``make clock-report`` missed: block insertion 602.2 ps
+at SS (limit 595 ps, latest ``u_lookup.u_desc_queue_6`` register, while the
+slices' latest sinks stand at about 579 ps) and skew 122.8 ps at SS and
+115.9 ps at FF (limit 100 ps). ``make flat-timing`` agrees with sign-off:
+setup -246.5 ps at SS, hold -18.3 ps at FF in func and -10.7 ps in shift
+(runs/alkes_mms/flat_timing.txt, clock_report.txt).

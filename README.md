@@ -19,18 +19,18 @@ edge.
 
 The slice's figures come from `signoff run signoff/alkes_slice.toml` on the
 route-6 database, recorded in runs/signoff.csv and runs/alkes_slice/route_2.rst.
-The top's come from the route-7 database (runs/alkes_mms/rebuild.rst), before
-its timing ECO: `signoff run signoff/alkes_mms.toml --record`, trial IR runs
-and the project's own checks. runs/runs.csv lists every run. The figures were
-made on the commit that this README was last changed in (see
-`git log README.md`), with the flow of commit 7c22d4d.
+The top's come from eco-2, the timing ECO on the route-8 database
+(runs/alkes_mms/rebuild.rst): `signoff run signoff/alkes_mms.toml --record`
+and the project's own checks, run on the flow of commit e9473b5. runs/runs.csv
+lists every run. The figures were written in the commit that this README was
+last changed in (see `git log README.md`).
 
 The design is not signed off. The slice gives SIGNOFF PASS. The top is routed
-to GDS with no router violation, and its recorded run gives SIGNOFF FAIL only
-because four pending rows (grid, routing, gatesim, constrained) no longer had
-a miss to hold. Those rows are removed. Slack, clocks, electrical and IR miss,
-and DRC and LVS each miss one item that stands as a `tool:` row, all listed in
-signoff/pending.
+to GDS with no router violation and gives SIGNOFF OPEN: 23 checks pass, and
+slack, clocks, electrical and IR miss, and DRC and LVS each miss one item
+that stands as a `tool:` row, all listed in signoff/pending. The ECO stage has
+since been changed (delay cells for hold repair only, every net routed again);
+its next run (eco-3) had not finished when these figures were written.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -40,25 +40,25 @@ signoff/pending.
 | Setup at SS, slice, routed | WNS 0 | +12.7 ps | signoff slack |
 | Hold at FF, slice, routed | WNS 0 | +4.0 ps | signoff slack |
 | Setup and hold, shift and capture, slice | WNS 0 | met at SS and FF | signoff slack |
-| Setup at SS, top, routed | WNS 0 | -90.7 ps, 135 endpoints (open) | signoff slack |
-| Hold at FF, top, routed | WNS 0 | -58.0 ps in func, shift and capture (open) | signoff slack |
-| Spine overflow at global route | 0 | 211 tracks at column bank 2's west edge (open) | runs/alkes_mms/rebuild.rst |
+| Setup at SS, top, routed | WNS 0 | -246.5 ps, 55 endpoints (open) | signoff slack |
+| Hold at FF, top, routed | WNS 0 | -18.3 ps in func, shift and capture (open) | signoff slack |
+| Spine overflow at global route | 0 | 0 (grt-11) | runs/alkes_mms/rebuild.rst |
 | Detailed-route violations, top | 0 | 0 | signoff routing |
-| Insertion, slice clock pin | at most 350 ps | 247 ps at SS, 165 ps at FF | make clock-report |
+| Insertion, slice clock pin | at most 350 ps | 247.6 ps at SS, 165.7 ps at FF | make clock-report |
 | Skew within a slice | at most 80 ps | 58 ps at SS, 42 ps at FF | make clock-report |
-| Insertion from `clk`, skew across the block | 595 ps, 100 ps | 589.4 ps and 97.8 ps at SS, 424.3 ps and 89.7 ps at FF | make clock-report |
-| Slew, capacitance | Liberty's limits | met in the slice; 26 pins over at the top (open) | signoff electrical |
+| Insertion from `clk`, skew across the block | 595 ps, 100 ps | 602.2 ps and 122.8 ps at SS, 430.4 ps and 115.9 ps at FF (open; route-7 met both) | make clock-report |
+| Slew, capacitance | Liberty's limits | met in the slice; 81 and 8 pins over at the top (open) | signoff electrical |
 | Static IR per rail, slice, functional | 0.3% at peak | 0.262% (1.84 mV) | signoff ir |
 | Static IR per rail, slice, shift | 0.3% | 0.068% | make shift-ir-slice |
-| Static IR per rail, top, functional | 2.1% at peak | 4.9% on route-7's grid, 3.3% in a trial with the wider M8 and M9 that the grid script now builds (open) | signoff ir, runs/alkes_mms/rebuild.rst |
+| Static IR per rail, top, functional | 2.1% at peak | VDD 1.76%, VSS 2.33% (open) | signoff ir |
 | Static IR per rail, top, shift | 2.1% | 2.08% on VDD at 237 mW on route-5 (open) | make shift-ir-top |
-| SLVT share | at most 35% of cells | 7.6% in the slice, 7.0% in the top, 7.5% in the block (route-5) | make slvt-share |
+| SLVT share | at most 35% of cells | 7.4% in the block (eco-2) | make slvt-share |
 | Slice utilization | 54% planned | 51.8% | make partition-shape |
 | Lookup latency | within 8 cycles of issue | 8 cycles, asserted in every bench run | rtl/alkes_lookup.sv |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 90% and 90%, slice 93% and 85% | signoff mutants |
 | Coverage, lines and branches | 90% each | top 98.95% and 98.68% | signoff coverage |
 | Scan chains | at most 800 flops | slice 8 of at most 519, top 9 of at most 796 | runs/*/scan_chains.txt |
-| Scan shift simulation | every chain | slice 8 of 8, block 73 of 73 (route-7) | make scan-shift |
+| Scan shift simulation | every chain | slice 8 of 8, block 73 of 73 (eco-2) | make scan-shift |
 
 ## RTL freeze
 
@@ -83,25 +83,27 @@ DRC and LVS (LVS by a metal trace, since the kit has no LVS deck). Its chain
 definitions, shift simulation, shift IR, SLVT share, clock figures, flat
 timing and shape checks are run by the project's own scripts.
 
-The top is routed to GDS (route-7) on the routed slice's views. Its chain
+The top is routed to GDS on the routed slice's views, and its timing ECO
+(eco-2) is routed again to GDS with no router violation. Its chain
 definitions, shift simulation (73 chains), gate simulation, equivalence, RTL
-comparison, mutants, coverage, power, grid, routing, constraint checks and the
-block's clock insertion and skew pass. Open, and listed in signoff/pending
-with their figures:
+comparison, mutants, coverage, power, grid, routing, placement, constraint
+checks, SLVT share, partition shape and the global route of the spine (no
+overflow since the fences are released before legalization) pass. Open, and
+listed in signoff/pending with their figures:
 
-* Timing: setup -90.7 ps at SS and hold -58.0 ps at FF in every mode. The tree
-  step now repairs hold in shift and capture as well as func. The ECO stage
-  that should repair the rest does not yet give a usable database (see below).
-* Clock slew: 151.6 ps at TT on column bank 3's registers, whose leaf net
-  spans 165 um of the spine.
-* Slew: 26 pins at column bank 2's `beat_data_out` registers, and one chain
-  output (`scan_out[65]`) without a buffer.
-* IR: 4.9% on each rail at 576 mW, twice the power that the grid was sized
-  for. M9 straps of 12 um and M8 pairs every 6.25 um bring it to 3.3% (trial
-  run), and M7 pairs every 5.4 um as well to 2.5%. The grid script now builds
-  the first change, which route-7 was not built with. The M7 change is not
-  made yet, since on a routed top it moves M6 strap ends.
-* DRC marks 14,597 M4.W.3 faults on the lone M4 pads of the slice's SRAM
+* Timing: setup -246.5 ps at SS (55 endpoints) and hold -18.3 ps at FF in
+  every mode. Before rerouting, the ECO's timer read setup +11.8 ps and hold
+  +15.0 ps; its slew repair had used 67 delay cells as repeaters of long
+  wires, which the ECO now bars outside hold repair.
+* Clock slew: 129.4 ps at TT on 11 register clock pins (50 before the ECO
+  split 12 leaf nets).
+* Slew and capacitance: 81 and 8 pins at SS, at the same repeaters.
+* IR: VSS 2.33% at the slices' centres, where the nearest M7 VSS strap stands
+  0.93 um from the node that the analysis loads; VDD 1.76%. M9 is built of
+  2 um straps, the kit's width limit (route-8's 12 um straps broke it).
+* Block clock: insertion 602.2 ps and skew 122.8 ps at SS (route-7: 589.4 and
+  97.8 ps), from the top's own registers.
+* DRC marks 14,745 M4.W.3 faults on the lone M4 pads of the slice's SRAM
   supply vias, and LVS 3,464 n-wells without a tap, all at one x inside
   `u_slice_6`. Both stand as `tool:` rows. In the first, the top's run does not
   take the empty SRAM cells as their LEF pins, as the slice's run does. In the
@@ -109,19 +111,17 @@ with their figures:
   other slices. The project's own checks stand in: `make sram-pads` finds every
   M4 pad over the SRAMs on a supply pin of its own net, and `make well-taps`
   finds a tap in every n-well of the top's GDS.
-* Flat timing of both levels (`make flat-timing`, route-7) agrees with
-  sign-off: setup -90.7 ps at SS, hold -58.0 ps at FF, and -54.3 ps in shift
-  at FF from slice 0 into column bank 0.
+* Flat timing of both levels (`make flat-timing`, eco-2) agrees with
+  sign-off: setup -246.5 ps at SS, hold -18.3 ps at FF, and -10.7 ps in shift
+  at FF.
 
-The ECO stage (`make top-eco`, flow/alkes_mms/eco.tcl) rebuilds the power
-grid, repairs slew, then setup and hold in capture, shift and func on
-sign-off's parasitics, and reroutes. On route-7 its timer read every mode
-clean before rerouting (setup +10.1 ps, hold +15.0 ps). Its detailed route
-then stalled at 384 violations at column bank 2's west edge, where global
-route had left its overflow and most of the new buffers went, and its own
-extraction read -3,039 ps of setup there. It was not signed off, and route-7
-stays the signed-off database (runs/alkes_mms/rebuild.rst, eco-1). Room at
-that edge is the next step.
+The ECO stage (`make top-eco`, flow/alkes_mms/eco.tcl and eco_reroute.tcl)
+rebuilds the power grid above M7, splits slow clock leaf nets, repairs slew,
+then setup and hold in capture, shift and func on sign-off's parasitics, and
+routes the top again from its global route. `make signoff` runs it on
+sign-off's extraction of the routed top. `make signoff` has not yet been run
+end to end from a clean checkout. `make handoff` has run end to end once, on a
+copy of route-7's database (HANDOFF_TOP_RESULTS pointed at it).
 
 `HASH_LANES` = 4 is the only value built and tested. The SRAM views are
 typical only, so every figure that rests on them is an estimate.
@@ -167,7 +167,9 @@ Other targets: `make bench`, `make slice-place`, `make slice-eco`, `make chains`
 `make scan-shift LEVEL=alkes_slice`, `make shift-ir-slice`, `make own-checks`,
 `make top-views`, `make top-grt`, `make cases` (regenerates tests/cases),
 `make gear`, `make well-taps`, `make sram-pads` (each with a `-selftest`).
-`make top-eco` rebuilds the routed top's power grid, repairs its timing in
-every mode on the parasitics of the last `signoff run signoff/alkes_mms.toml`
-(build/signoff/alkes_mms/parasitics) and reroutes it. The sign-off configuration reads the routed top, and the ECO's
-database with `-D top_stage=eco`.
+`make top-eco` repairs the routed top's timing on the parasitics of sign-off's
+extraction (ECO_SPEF_DIR, by default build/signoff/alkes_mms/parasitics) and
+routes it again. The own checks, the hand-off and the sign-off configurations
+read the ECO's database; `TOP_STAGE=base` (make) and `-D top_stage=base`
+(signoff) read the routed top before it.
+
