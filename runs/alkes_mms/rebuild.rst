@@ -715,8 +715,7 @@ repair, and used HB1xp67 as repeaters of long wires: 67 of the 368
 drives 37 fF (limit 23 fF), so that the BUFx16f ``wire16568`` after it sees
 706 ps of slew. The ECO now frees the delay cells for hold repair only,
 and routes every signal net again from its global route (``ECO_FULL_ROUTE``),
-as the second pass did. That run (eco-3) had not finished when these figures
-were written.
+as the second pass did (eco-3, below).
 
 Own checks on eco-2: ``make scan-shift LEVEL=alkes_mms`` passed all 73
 chains; ``make slvt-share`` 7.4% in the block; ``make partition-shape``,
@@ -727,3 +726,58 @@ slices' latest sinks stand at about 579 ps) and skew 122.8 ps at SS and
 115.9 ps at FF (limit 100 ps). ``make flat-timing`` agrees with sign-off:
 setup -246.5 ps at SS, hold -18.3 ps at FF in func and -10.7 ps in shift
 (runs/alkes_mms/flat_timing.txt, clock_report.txt).
+
+ECO with delay cells for hold repair only (eco-3)
+-------------------------------------------------
+
+``make top-eco ECO_VARIANT=eco3`` on route-8, with the same extraction as
+eco-2 (``signoff run ... -D top_stage=base --only parasitics``, as ``make
+signoff`` runs it), the delay cells free only during hold repair, and every
+signal net routed again from the ECO's global route. The repairs read as in
+eco-2 before rerouting (setup +11.8 ps, hold +15.0 ps). The router went from
+12,676 markers to none in its sixth pass, and the second pass found nothing
+to do. ``signoff run signoff/alkes_mms.toml -D top_stage=eco3 --record``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - eco-2
+     - eco-3
+   * - setup at SS (func)
+     - -246.5 ps, 55 endpoints
+     - -67.6 ps, 39 endpoints (column bank 0's ``answer_rank`` to the
+       lookup unit's ``result_age``)
+   * - hold at FF
+     - -18.3 ps, 40 endpoints in func
+     - -13.1 ps, 62 endpoints in func (column bank 2's ``beat_data_out``
+       into the scan inputs of its own registers)
+   * - clock slew at TT
+     - 129.4 ps, 11 pins
+     - 129.4 ps, 11 pins
+   * - slew / capacitance over the limit at SS
+     - 81 / 8 pins
+     - 29 pins (worst ``hold23132`` at 428 ps) / none
+   * - IR, VDD / VSS
+     - 1.76% / 2.33%
+     - 1.76% / 2.33%
+   * - DRC
+     - M4.W.3 only, 14,745 (tool row)
+     - M4.W.3 only, 14,693
+   * - LVS
+     - the 3,464 wells (tool row)
+     - the same
+
+SIGNOFF OPEN with 23 checks passed, as for eco-2.
+
+The ECO's own extraction after routing read setup -67.6 ps and hold
+-13.1 ps, the same as sign-off's, so the misses come from routing the
+repaired netlist, which the global-route estimate read as met.
+
+``make flat-timing TOP_STAGE=eco3`` agrees with sign-off (setup -67.6 ps,
+hold -13.1 ps at FF, -10.9 ps in shift at FF), and ``make clock-report
+TOP_STAGE=eco3`` reads block insertion 600.4 ps and skew 123.7 ps at SS and
+110.7 ps of skew at FF (runs/alkes_mms/flat_timing.txt, clock_report.txt).
+
+``make scan-shift LEVEL=alkes_mms TOP_STAGE=eco3`` passed all 73 chains on
+eco-3's netlist (chain definitions in runs/alkes_mms/scan_chains.txt).

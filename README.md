@@ -19,19 +19,18 @@ edge.
 
 The slice's figures come from `signoff run signoff/alkes_slice.toml` on the
 route-6 database, recorded in runs/signoff.csv and runs/alkes_slice/route_2.rst.
-The top's come from eco-2, the timing ECO on the route-8 database
-(runs/alkes_mms/rebuild.rst): `signoff run signoff/alkes_mms.toml --record`
-and the project's own checks, run on the flow of commit e9473b5. runs/runs.csv
+The top's come from eco-3, the timing ECO on the route-8 database
+(runs/alkes_mms/rebuild.rst): `signoff run signoff/alkes_mms.toml
+-D top_stage=eco3 --record` and the project's own checks, run on the flow of
+commit c1b86db (its database was built as ECO_VARIANT=eco3; the flow's default
+variant is eco). Checks marked eco-2 ran on the run before it. runs/runs.csv
 lists every run. The figures were written in the commit that this README was
 last changed in (see `git log README.md`).
 
 The design is not signed off. The slice gives SIGNOFF PASS. The top is routed
 to GDS with no router violation and gives SIGNOFF OPEN: 23 checks pass, and
 slack, clocks, electrical and IR miss, and DRC and LVS each miss one item
-that stands as a `tool:` row, all listed in signoff/pending. The ECO stage has
-since been changed (delay cells for hold repair only, every net routed again);
-its next run (eco-3) had not finished when these figures were written.
-
+that stands as a `tool:` row, all listed in signoff/pending. 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Sustained ingress rate, 8 streams | at least 31.0 bytes per cycle | 32.00 | bench `+test=workload` |
@@ -40,25 +39,25 @@ its next run (eco-3) had not finished when these figures were written.
 | Setup at SS, slice, routed | WNS 0 | +12.7 ps | signoff slack |
 | Hold at FF, slice, routed | WNS 0 | +4.0 ps | signoff slack |
 | Setup and hold, shift and capture, slice | WNS 0 | met at SS and FF | signoff slack |
-| Setup at SS, top, routed | WNS 0 | -246.5 ps, 55 endpoints (open) | signoff slack |
-| Hold at FF, top, routed | WNS 0 | -18.3 ps in func, shift and capture (open) | signoff slack |
+| Setup at SS, top, routed | WNS 0 | -67.6 ps, 39 endpoints (open) | signoff slack |
+| Hold at FF, top, routed | WNS 0 | -13.1 ps in func, shift and capture (open) | signoff slack |
 | Spine overflow at global route | 0 | 0 (grt-11) | runs/alkes_mms/rebuild.rst |
 | Detailed-route violations, top | 0 | 0 | signoff routing |
 | Insertion, slice clock pin | at most 350 ps | 247.6 ps at SS, 165.7 ps at FF | make clock-report |
 | Skew within a slice | at most 80 ps | 58 ps at SS, 42 ps at FF | make clock-report |
-| Insertion from `clk`, skew across the block | 595 ps, 100 ps | 602.2 ps and 122.8 ps at SS, 430.4 ps and 115.9 ps at FF (open; route-7 met both) | make clock-report |
-| Slew, capacitance | Liberty's limits | met in the slice; 81 and 8 pins over at the top (open) | signoff electrical |
+| Insertion from `clk`, skew across the block | 595 ps, 100 ps | 600.4 ps and 123.7 ps at SS, skew 110.7 ps at FF (open; route-7 met both) | make clock-report |
+| Slew, capacitance | Liberty's limits | met in the slice; 29 pins over the slew limit at the top, capacitance met (open) | signoff electrical |
 | Static IR per rail, slice, functional | 0.3% at peak | 0.262% (1.84 mV) | signoff ir |
 | Static IR per rail, slice, shift | 0.3% | 0.068% | make shift-ir-slice |
 | Static IR per rail, top, functional | 2.1% at peak | VDD 1.76%, VSS 2.33% (open) | signoff ir |
-| Static IR per rail, top, shift | 2.1% | 2.08% on VDD at 237 mW on route-5 (open) | make shift-ir-top |
+| Static IR per rail, top, shift | 2.1% | VDD 0.73%, VSS 0.96% at 237 mW (eco-2) | make shift-ir-top |
 | SLVT share | at most 35% of cells | 7.4% in the block (eco-2) | make slvt-share |
 | Slice utilization | 54% planned | 51.8% | make partition-shape |
 | Lookup latency | within 8 cycles of issue | 8 cycles, asserted in every bench run | rtl/alkes_lookup.sv |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 90% and 90%, slice 93% and 85% | signoff mutants |
 | Coverage, lines and branches | 90% each | top 98.95% and 98.68% | signoff coverage |
 | Scan chains | at most 800 flops | slice 8 of at most 519, top 9 of at most 796 | runs/*/scan_chains.txt |
-| Scan shift simulation | every chain | slice 8 of 8, block 73 of 73 (eco-2) | make scan-shift |
+| Scan shift simulation | every chain | slice 8 of 8, block 73 of 73 (eco-3) | make scan-shift |
 
 ## RTL freeze
 
@@ -84,26 +83,27 @@ definitions, shift simulation, shift IR, SLVT share, clock figures, flat
 timing and shape checks are run by the project's own scripts.
 
 The top is routed to GDS on the routed slice's views, and its timing ECO
-(eco-2) is routed again to GDS with no router violation. Its chain
+(eco-3) is routed again to GDS with no router violation. Its chain
 definitions, shift simulation (73 chains), gate simulation, equivalence, RTL
 comparison, mutants, coverage, power, grid, routing, placement, constraint
 checks, SLVT share, partition shape and the global route of the spine (no
 overflow since the fences are released before legalization) pass. Open, and
 listed in signoff/pending with their figures:
 
-* Timing: setup -246.5 ps at SS (55 endpoints) and hold -18.3 ps at FF in
+* Timing: setup -67.6 ps at SS (39 endpoints) and hold -13.1 ps at FF in
   every mode. Before rerouting, the ECO's timer read setup +11.8 ps and hold
-  +15.0 ps; its slew repair had used 67 delay cells as repeaters of long
-  wires, which the ECO now bars outside hold repair.
+  +15.0 ps, so the misses come from routing the repaired netlist. eco-2 read
+  -246.5 ps, since its slew repair had used 67 delay cells as repeaters of
+  long wires; the ECO now bars them outside hold repair.
 * Clock slew: 129.4 ps at TT on 11 register clock pins (50 before the ECO
   split 12 leaf nets).
-* Slew and capacitance: 81 and 8 pins at SS, at the same repeaters.
+* Slew: 29 pins at SS, worst a hold buffer at 428 ps.
 * IR: VSS 2.33% at the slices' centres, where the nearest M7 VSS strap stands
   0.93 um from the node that the analysis loads; VDD 1.76%. M9 is built of
   2 um straps, the kit's width limit (route-8's 12 um straps broke it).
-* Block clock: insertion 602.2 ps and skew 122.8 ps at SS (route-7: 589.4 and
+* Block clock: insertion 600.4 ps and skew 123.7 ps at SS (route-7: 589.4 and
   97.8 ps), from the top's own registers.
-* DRC marks 14,745 M4.W.3 faults on the lone M4 pads of the slice's SRAM
+* DRC marks 14,693 M4.W.3 faults on the lone M4 pads of the slice's SRAM
   supply vias, and LVS 3,464 n-wells without a tap, all at one x inside
   `u_slice_6`. Both stand as `tool:` rows. In the first, the top's run does not
   take the empty SRAM cells as their LEF pins, as the slice's run does. In the
@@ -111,8 +111,8 @@ listed in signoff/pending with their figures:
   other slices. The project's own checks stand in: `make sram-pads` finds every
   M4 pad over the SRAMs on a supply pin of its own net, and `make well-taps`
   finds a tap in every n-well of the top's GDS.
-* Flat timing of both levels (`make flat-timing`, eco-2) agrees with
-  sign-off: setup -246.5 ps at SS, hold -18.3 ps at FF, and -10.7 ps in shift
+* Flat timing of both levels (`make flat-timing`, eco-3) agrees with
+  sign-off: setup -67.6 ps at SS, hold -13.1 ps at FF, and -10.9 ps in shift
   at FF.
 
 The ECO stage (`make top-eco`, flow/alkes_mms/eco.tcl and eco_reroute.tcl)
