@@ -5,6 +5,10 @@ ECO_RESULTS   = $(TOP_WORK)/results/asap7/alkes_mms/$(ECO_VARIANT)
 ECO_INPUT_DB ?= $(TOP_RESULTS)/6_final.odb
 ECO_SPEF_DIR ?= $(CURDIR)/build/signoff/alkes_mms/parasitics
 ECO_FULL_ROUTE ?= 1
+# repair margins in ps (flow/alkes_mms/eco.tcl): eco-3 lost 79 ps of setup and 28 ps of
+# hold from the repair's reading to the routed top
+ECO_SETUP_MARGIN ?= 50
+ECO_HOLD_MARGIN ?= 30
 ECO_MAKE      = $(TOP_MAKE) FLOW_VARIANT=$(ECO_VARIANT)
 
 .PHONY: top-eco top-eco-reroute
@@ -14,6 +18,7 @@ ECO_MAKE      = $(TOP_MAKE) FLOW_VARIANT=$(ECO_VARIANT)
 top-eco:
 	test -s $(ECO_SPEF_DIR)/SS.spef -a -s $(ECO_SPEF_DIR)/FF.spef
 	$(ECO_MAKE) ECO_INPUT_DB=$(ECO_INPUT_DB) ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_FULL_ROUTE=$(ECO_FULL_ROUTE) \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  ECO_SDC=$(CURDIR)/constraints/alkes_mms.sdc \
 	  run RUN_SCRIPT=$(CURDIR)/flow/alkes_mms/eco.tcl RUN_LOG_NAME_STEM=6_eco
 	$(MAKE) top-eco-reroute

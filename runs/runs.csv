@@ -39,3 +39,4 @@ alkes_mms,grt-11,global route on cts-8 (no repair; no overflow),-54.9,,-31.3,0,,
 alkes_mms,route-8,GDS (M9 12 um; slack clocks electrical ir checked alone),-43.5,-235.1,-33.6,0,0,,2026-12-25
 alkes_mms,eco-2,timing ECO on route-8 and second routing pass; sign-off (SIGNOFF OPEN),-246.5,-6228.0,-18.3,,0,5648.9,2026-12-25
 alkes_mms,eco-3,timing ECO on route-8 with delay cells for hold only and every net routed again; sign-off (SIGNOFF OPEN),-67.6,-922.4,-13.1,,0,5650.2,2026-12-25
+alkes_mms,ir-trial-m7,"IR only, on eco-3's database with M7 pairs centred on the slices: VDD 1.79%, VSS 1.85% at 0.096 um (2.05%, 2.10% at 0.384 um)",,,,,,,2026-12-25

@@ -3,65 +3,76 @@
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
-mkdir -p build/signoff_all
-threads="${THREADS:-8}"
 log_dir=build/signoff_all
-results=()
-failed=0
+mkdir -p "$log_dir"
+results_file="$log_dir/results.txt"
+: > "$results_file"
+# threads of the hand-off views, which run beside the top's sign-off
+handoff_threads="${HANDOFF_THREADS:-4}"
 
-# run one step in the foreground, its log in build/signoff_all
+# run one step, its log in build/signoff_all and its result in results.txt; returns
+# the step's failure so that a lane can stop
 step() {
   local name="$1"
   shift
-  echo "signoff: $name"
+  echo "signoff: $name started at $(date -u +%H:%M:%S)"
   local started=$SECONDS
   if "$@" > "$log_dir/$name.log" 2>&1; then
-    results+=("$name passed ($((SECONDS - started)) s)")
+    echo "$name passed ($((SECONDS - started)) s)" >> "$results_file"
   else
-    results+=("$name FAILED ($((SECONDS - started)) s), see $log_dir/$name.log")
-    failed=$((failed + 1))
+    echo "$name FAILED ($((SECONDS - started)) s), see $log_dir/$name.log" >> "$results_file"
     tail -n 5 "$log_dir/$name.log"
+    return 1
   fi
+}
+
+# wait for every background lane and print the results; fails if any step failed
+finish() {
+  wait
+  cat "$results_file"
+  local failed
+  failed=$(grep -c ' FAILED ' "$results_file")
+  echo "signoff: $failed steps failed"
+  test "$failed" -eq 0
 }
 
 # Build both levels, each at its own pinned thread count (6 for the slice, 12 for the
 # top), so that the databases repeat the recorded runs. A level that fails to build
 # stops everything after it.
-step slice_layout make slice-eco
-step slice_views make top-views
-step top_layout make top-final
-# the timing ECO on the routed top, on sign-off's own extraction of it
-step top_parasitics signoff run signoff/alkes_mms.toml -D top_stage=base --only parasitics \
-  --out build/signoff/alkes_mms_base
-step top_eco make top-eco ECO_SPEF_DIR="$PWD/build/signoff/alkes_mms_base/parasitics"
+step slice_layout make slice-eco && step slice_views make top-views || { finish; exit 1; }
 
-if [ "$failed" -ne 0 ]; then
-  printf '%s\n' "${results[@]}"
-  echo "signoff: a level did not build"
-  exit 1
-fi
+# the slice's sign-off beside the top's build, on 3 threads (6 and 12 for the builds
+# would oversubscribe the machine's cores otherwise)
+(
+  step signoff_slice signoff run signoff/alkes_slice.toml -j 3
+  step shift_ir_slice make shift-ir-slice
+) &
 
-# the sign-off command at both levels, the slice first since the top needs its verdict
-step signoff_slice signoff run signoff/alkes_slice.toml
-step signoff_top signoff run signoff/alkes_mms.toml
-step shift_ir_slice make shift-ir-slice
-step shift_ir_top make shift-ir-top
+# the top, then the timing ECO on sign-off's own extraction of the routed top
+step top_layout make top-final &&
+  step top_parasitics signoff run signoff/alkes_mms.toml -D top_stage=base --only parasitics \
+    --out build/signoff/alkes_mms_base &&
+  step top_eco make top-eco ECO_SPEF_DIR="$PWD/build/signoff/alkes_mms_base/parasitics" ||
+  { echo "signoff: the top did not build"; finish; exit 1; }
 
-# the project's own checks on the final databases
-step chains make chains
-step scan_shift_slice make scan-shift LEVEL=alkes_slice
-step scan_shift_top make scan-shift LEVEL=alkes_mms
-step flat_timing make flat-timing
-step clock_report make clock-report
-step slvt_share make slvt-share
-step partition_shape make partition-shape
-step well_taps make well-taps
-step sram_pads make sram-pads
-step fourstate make fourstate
-
-# hand-off views from the final databases
-step handoff make handoff NUM_CORES="$threads"
-
-printf '%s\n' "${results[@]}"
-echo "signoff: $failed steps failed"
-test "$failed" -eq 0
+# Three lanes side by side on the final databases: the top's sign-off command; shift IR
+# and the timing checks; the scan chains, which write the committed chain files and so
+# run one after another, and the hand-off views.
+step signoff_top signoff run signoff/alkes_mms.toml -j 8 &
+(
+  step shift_ir_top make shift-ir-top
+  step flat_timing make flat-timing
+  step clock_report make clock-report
+  step slvt_share make slvt-share
+  step partition_shape make partition-shape
+  step well_taps make well-taps
+  step sram_pads make sram-pads
+  step fourstate make fourstate
+) &
+(
+  step chains make chains
+  step scan_shift_slice make scan-shift LEVEL=alkes_slice
+  step scan_shift_top make scan-shift LEVEL=alkes_mms
+  step handoff make handoff NUM_CORES="$handoff_threads"
+) &
+finish

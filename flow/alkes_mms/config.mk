@@ -59,6 +59,12 @@ export MACRO_PLACEMENT_TCL = $(ALKES_FLOW)/slices.tcl
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export PDN_TCL           = $(ALKES_FLOW)/pdn.tcl
+# gap between the VDD and the VSS strap of each M7 pair, whose centre lies on each slice's
+# centre line. On eco-3's database with its grid rebuilt (ir-trial-m7), pairs 0.384 um
+# apart read 2.05% on VDD and 2.10% on VSS, and pairs 0.096 um apart 1.79% and 1.85%,
+# since each rail's V6 stack then stands 0.32 um from the slice's centre line, not 0.46.
+# M7's smallest spacing is 0.032 um.
+export M7_STRAP_SPACING ?= 0.096
 
 # scan: every flop becomes a scan flop after the floorplan, and the chains are stitched
 # by location after global placement

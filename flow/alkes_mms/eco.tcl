@@ -91,8 +91,14 @@ if {[grid_shapes $block] ne $grid_before} {
 puts "eco: power grid rebuilt, [llength $grid_before] shapes below M8 unchanged"
 
 set signoff_spef [dict create slow $::env(ECO_SPEF_DIR)/SS.spef fast $::env(ECO_SPEF_DIR)/FF.spef]
-set hold_margin 15
-set setup_margin 10
+# Margins of the repair over the timer's reading before routing. On eco-3 the repaired
+# top read +11.8 ps of setup and +15.0 ps of hold before routing, and -67.6 ps and
+# -13.1 ps once routed and extracted (the clock arrivals moved by under 3 ps on the
+# registers of the worst paths), so the margins are set from that loss (ECO_SETUP_MARGIN,
+# ECO_HOLD_MARGIN in flow/eco.mk). The column 0 test clock keeps its own 15 ps.
+set hold_margin $::env(ECO_HOLD_MARGIN)
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set test_clock_margin 15
 
 # Report the routed top before any change
 foreach mode {func shift capture} {
@@ -241,7 +247,7 @@ while {1} {
   set in_slack [worst_hold $slice_inputs]
   puts [format "eco: column 0 test clock, %d delay buffers, hold out of the slices %.1f ps, into them %.1f ps" \
     $delay_count $out_slack $in_slack]
-  if {$out_slack >= $hold_margin || $in_slack < 2 * $hold_margin || $delay_count >= 40} {
+  if {$out_slack >= $test_clock_margin || $in_slack < 2 * $test_clock_margin || $delay_count >= 40} {
     break
   }
   incr delay_count

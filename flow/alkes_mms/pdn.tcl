@@ -14,15 +14,22 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# Add M7 pairs over the whole die, down to the slices' M6 straps, every 5.44 um with a VDD
-# strap centred over each slice. The IR analysis draws each slice strap's current at the
-# strap's middle, the slice's centre line, and with pairs every 10.8 um the M6 between that
-# point and the nearest V6 stack accounted for about 7 mV on route-7. The channel width
-# makes the slice pitch 36 strap pitches, which is checked here. The first net of a
-# command is centred on the offset, counted from the core's corner.
+# Add M7 pairs over the whole die, down to the slices' M6 straps, every 5.44 um, each
+# slice centred between the VDD and the VSS strap of one pair. The IR analysis draws each
+# slice strap's current at the strap's middle, the slice's centre line. With the VDD strap
+# on that line (eco-3), VDD read 1.76% and VSS, whose strap stood 0.93 um away, 2.33%:
+# the M6 between the loaded point and the V6 stack decides the difference. Centring the
+# pair, its straps M7_STRAP_SPACING apart, puts each rail half a width and half a
+# spacing from the loaded point (0.32 um at 0.096 um). The channel width makes the slice
+# pitch 36 strap pitches, which is checked here. The first net of a command is centred
+# on the offset, counted from the core's corner, and the second one a width and a
+# spacing further east.
 set core [[ord::get_db_block] getCoreArea]
 set core_x0 [ord::dbu_to_microns [$core xMin]]
 set m7_pitch 5.44
+set m7_width 0.544
+set m7_spacing $::env(M7_STRAP_SPACING)
+set m7_half_pair [expr {($m7_width + $m7_spacing) / 2.0}]
 set slice_centres {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] eq "alkes_slice"} {
@@ -33,15 +40,18 @@ foreach inst [[ord::get_db_block] getInsts] {
 if {[llength $slice_centres] != 8} {
   error "pdn: expected 8 placed slices, found [llength $slice_centres]"
 }
-set m7_offset [expr {fmod([lindex $slice_centres 0] - $core_x0, $m7_pitch)}]
+set m7_offset [expr {fmod([lindex $slice_centres 0] - $core_x0 - $m7_half_pair, $m7_pitch)}]
 foreach centre $slice_centres {
-  set miss [expr {fmod($centre - $core_x0 - $m7_offset + $m7_pitch / 2.0, $m7_pitch) - $m7_pitch / 2.0}]
+  set pair_centre [expr {$m7_offset + $m7_half_pair}]
+  set miss [expr {fmod($centre - $core_x0 - $pair_centre + $m7_pitch / 2.0, $m7_pitch) - $m7_pitch / 2.0}]
   if {abs($miss) > 0.002} {
-    error "pdn: slice centre at $centre um misses the M7 VDD straps by $miss um"
+    error "pdn: slice centre at $centre um misses the centre of the M7 pairs by $miss um"
   }
 }
-puts [format "pdn: M7 pairs every %.2f um, VDD centred %.3f um from the core corner" $m7_pitch $m7_offset]
-add_pdn_stripe -grid top -layer M7 -nets {VDD VSS} -width 0.544 -spacing 0.384 -pitch $m7_pitch -offset $m7_offset
+puts [format "pdn: M7 pairs every %.2f um, VDD centred %.3f um and VSS %.3f um from the core corner" \
+  $m7_pitch $m7_offset [expr {$m7_offset + 2.0 * $m7_half_pair}]]
+add_pdn_stripe -grid top -layer M7 -nets {VDD VSS} -width $m7_width -spacing $m7_spacing \
+  -pitch $m7_pitch -offset $m7_offset
 
 # Centre the bump array on the die
 set die [[ord::get_db_block] getDieArea]

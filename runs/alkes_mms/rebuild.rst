@@ -781,3 +781,34 @@ TOP_STAGE=eco3`` reads block insertion 600.4 ps and skew 123.7 ps at SS and
 
 ``make scan-shift LEVEL=alkes_mms TOP_STAGE=eco3`` passed all 73 chains on
 eco-3's netlist (chain definitions in runs/alkes_mms/scan_chains.txt).
+
+M7 pairs centred on the slices (ir-trial-m7)
+--------------------------------------------
+
+On eco-3 the VSS drop (2.33%) stood at the slices' centres, where the IR
+analysis draws each slice M6 strap's current, 0.93 um from the nearest M7 VSS
+strap, while the VDD strap stood on the centre line (1.76%). The grid script
+now centres each M7 pair on the slice's centre line, its two straps
+``M7_STRAP_SPACING`` apart. eco-3's database was given the new grid (``pdngen
+-ripup``, the grid script, ``pdngen``; signal wires left as they were) and
+``signoff run --only ir`` read, at the same power:
+
+.. list-table::
+   :header-rows: 1
+
+   * - M7 pair
+     - VDD
+     - VSS
+   * - VDD on the centre line, VSS 0.928 um east (eco-3)
+     - 1.76%
+     - 2.33%
+   * - centred, straps 0.384 um apart
+     - 2.05%
+     - 2.10%
+   * - centred, straps 0.096 um apart
+     - 1.79%
+     - 1.85%
+
+The flow takes 0.096 um (the limit is 2.1%). The trial's database is not a
+flow result: its signal wires on M7 were not routed around the moved straps,
+so only the IR figures were read from it.
