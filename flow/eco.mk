@@ -9,6 +9,10 @@ ECO_FULL_ROUTE ?= 1
 # hold from the repair's reading to the routed top
 ECO_SETUP_MARGIN ?= 50
 ECO_HOLD_MARGIN ?= 30
+# clock balancing of the routed top (flow/alkes_mms/clock_balance.tcl), with a guard in
+# ps inside the block's skew and insertion limits
+ECO_CLOCK_BALANCE ?= 1
+ECO_CLOCK_GUARD ?= 8
 ECO_MAKE      = $(TOP_MAKE) FLOW_VARIANT=$(ECO_VARIANT)
 
 .PHONY: top-eco top-eco-reroute
@@ -19,6 +23,7 @@ top-eco:
 	test -s $(ECO_SPEF_DIR)/SS.spef -a -s $(ECO_SPEF_DIR)/FF.spef
 	$(ECO_MAKE) ECO_INPUT_DB=$(ECO_INPUT_DB) ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_FULL_ROUTE=$(ECO_FULL_ROUTE) \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  ECO_CLOCK_BALANCE=$(ECO_CLOCK_BALANCE) ECO_CLOCK_GUARD=$(ECO_CLOCK_GUARD) \
 	  ECO_SDC=$(CURDIR)/constraints/alkes_mms.sdc \
 	  run RUN_SCRIPT=$(CURDIR)/flow/alkes_mms/eco.tcl RUN_LOG_NAME_STEM=6_eco
 	$(MAKE) top-eco-reroute

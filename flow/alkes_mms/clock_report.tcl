@@ -39,16 +39,8 @@ if {[file exists $spef]} {
 }
 
 # Read the slice's own insertion, early and late, from its timing view
-set view [open $::env(SLICE_VIEWS)/alkes_slice_$::env(SLICE_CORNER).lib r]
-set text [read $view]
-close $view
-set clock_start [string first {pin("clk")} $text]
-set clock_pin [string range $text $clock_start [string first {pin(} $text [expr {$clock_start + 1}]]]
-foreach side {min max} {
-  regexp "timing_type : ${side}_clock_tree_path;(.*?)\}\\s*\}" $clock_pin -> arc
-  set values [regexp -all -inline {values\("([-0-9.]+)"\)} $arc]
-  set slice_tree($side) [tcl::mathfunc::$side {*}[lmap {whole value} $values {set value}]]
-}
+source [file join [file dirname [info script]] slice_tree.tcl]
+lassign [slice_clock_tree $::env(SLICE_VIEWS)/alkes_slice_$::env(SLICE_CORNER).lib] slice_tree(min) slice_tree(max)
 puts [format "slice view: %.1f to %.1f ps from its clock pin to its registers" \
   $slice_tree(min) $slice_tree(max)]
 

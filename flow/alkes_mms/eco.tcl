@@ -216,6 +216,18 @@ foreach net [$block getNets] {
     [$net getName] $worst [llength $moved] [llength $sinks] $split_count]
 }
 puts "eco: $split_count clock leaf nets split"
+
+# Balance the block's clock on the routed parasitics (flow/alkes_mms/clock_balance.tcl):
+# eco-3 read 600.4 ps of insertion and 123.7 ps of skew at SS, against 595 and 100.
+# Run on eco-3's database, the step read the block's registers at 503.1 to 595.0 ps
+# (skew 92.0 ps) at SS without derates, with 54 buffers added and 3 of the tree
+# builder's delay buffers taken out; setup stayed at -67.6 ps before repair and hold
+# fell to -45.9 ps at FF on scan inputs, which the hold repair below mends.
+if {[env_var_equals ECO_CLOCK_BALANCE 1]} {
+  source [file join [file dirname [info script]] clock_balance.tcl]
+  read_mode func $signoff_spef
+  clock_balance::run $::env(ECO_CLOCK_GUARD)
+}
 global_connect
 
 # Delay column 0's test clock to the top's tree. In shift and capture, slices 0 and 1
