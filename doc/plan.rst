@@ -425,9 +425,12 @@ M8 pairs every 12.5 um. The routed top draws 576 mW, most of it in the slices,
 and dropped 4.9% on that grid, so M9 and M8 were widened and doubled (M9 as
 two 12 um straps on route-8, then as 2 um straps, since 12 um broke M9's width
 limit). M7 pairs
-stand every 5.44 um (10.8 um until route-7), with a VDD strap centred over each
-slice, since the analysis draws each slice strap's current at the strap's
-middle.
+stand every 5.44 um (10.8 um until route-7), since the analysis draws each
+slice strap's current at the strap's middle. Until eco-3 a VDD strap stood
+on each slice's centre line and its VSS strap 0.93 um east, and VSS dropped
+2.33% against VDD's 1.76%. Each pair is now centred on the slice's centre
+line with its straps 0.096 um apart, so that both rails' V6 stacks stand
+0.32 um from it (1.79% and 1.85% in ir-trial-m7, runs/alkes_mms/rebuild.rst).
 Via stacks reach from the M8 straps down through M7 to the slices' M6 straps. A slice has M1 and M2 rails under M5 and M6 straps, and its
 SRAMs' M4 rails are reached from M5. The spine's own cells have M1 and M2
 rails with M5 straps up to M7.
@@ -481,8 +484,9 @@ The die follows the slice as built, 185.49 x 123.66 um, which is its core of
 2 x 10.35 = 793.71 um, for four slices, three channels and two edge channels.
 The height is 2 x 123.66 + 48.06 + 2 x 10.35 = 316.08 um, for two slices, the
 spine and two edge channels. The die is 0.2509 mm\ :sup:`2`. The channels
-were 10 um until route-7; 10.35 um puts an M7 VDD strap over the centre of
-every slice (see the power grid above).
+were 10 um until route-7; 10.35 um makes the slice pitch 36 M7 strap
+pitches, so that an M7 pair is centred over every slice (see the power grid
+above).
 
 Spine wires and height
 ~~~~~~~~~~~~~~~~~~~~~~

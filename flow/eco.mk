@@ -13,6 +13,9 @@ ECO_HOLD_MARGIN ?= 30
 # ps inside the block's skew and insertion limits
 ECO_CLOCK_BALANCE ?= 1
 ECO_CLOCK_GUARD ?= 8
+# the largest span (width plus height, um) of the registers left on one leaf buffer
+# when the ECO splits a leaf net for its clock slew
+ECO_CLOCK_SPLIT_SPAN ?= 60
 ECO_MAKE      = $(TOP_MAKE) FLOW_VARIANT=$(ECO_VARIANT)
 
 .PHONY: top-eco top-eco-reroute
@@ -24,6 +27,7 @@ top-eco:
 	$(ECO_MAKE) ECO_INPUT_DB=$(ECO_INPUT_DB) ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_FULL_ROUTE=$(ECO_FULL_ROUTE) \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  ECO_CLOCK_BALANCE=$(ECO_CLOCK_BALANCE) ECO_CLOCK_GUARD=$(ECO_CLOCK_GUARD) \
+	  ECO_CLOCK_SPLIT_SPAN=$(ECO_CLOCK_SPLIT_SPAN) \
 	  ECO_SDC=$(CURDIR)/constraints/alkes_mms.sdc \
 	  run RUN_SCRIPT=$(CURDIR)/flow/alkes_mms/eco.tcl RUN_LOG_NAME_STEM=6_eco
 	$(MAKE) top-eco-reroute

@@ -144,12 +144,42 @@ report_mode repaired_drv func
 # clock slew to 60 ps at TT. Route-8 had 50 register clock pins over it, on leaf nets
 # of up to 21 registers and on leaf nets whose registers the tree builder had
 # gathered over 200 um (column banks 2 and 3). At SS those pins read 5 to 7% above
-# TT, so a leaf net is split when a register reads more than 55 ps at SS. The
-# registers are divided in two along the net's longer side, and the far half gets a
-# copy of the leaf buffer, fed from the same net and placed at their centre, so that
-# both halves keep the tree's depth.
+# TT, so a leaf net is split when a register reads more than 55 ps at SS. Its
+# registers are divided in halves along the longer side of their box, again and
+# again, until each part spans at most ECO_CLOCK_SPLIT_SPAN um (width plus height).
+# The part nearest the leaf buffer stays on it, and every other part gets a copy of
+# the leaf buffer, fed from the same net and placed at the part's centre, so that all
+# keep the tree's depth. eco-3 split each net in two halves only: a half of
+# clknet_leaf_50_core_clk_regs still spread over its registers, and its copy's
+# farthest register read 129.4 ps of clock slew at TT.
 set split_limit 55.0
+set split_span [ord::microns_to_dbu $::env(ECO_CLOCK_SPLIT_SPAN)]
 set split_count 0
+set copy_count 0
+
+# the span of a list of iterms' instances, width plus height, in dbu
+proc iterm_span {iterms} {
+  set xs [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 0}]
+  set ys [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 1}]
+  return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+    [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+# Divide iterms in halves along the longer side until each part spans at most span
+proc split_parts {iterms span} {
+  lassign [iterm_span $iterms] width height
+  if {$width + $height <= $span || [llength $iterms] < 2} {
+    return [list $iterms]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set ordered [lsort -command [list apply {{axis a b} {
+    expr {[lindex [[$a getInst] getLocation] $axis] - [lindex [[$b getInst] getLocation] $axis]}
+  }} $axis] $iterms]
+  set half [expr {[llength $ordered] / 2}]
+  return [concat [split_parts [lrange $ordered 0 [expr {$half - 1}]] $span] \
+    [split_parts [lrange $ordered $half end] $span]]
+}
+
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
@@ -178,44 +208,59 @@ foreach net [$block getNets] {
   if {$worst <= $split_limit} {
     continue
   }
-  set xs [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 0}]
-  set ys [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 1}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-  set driver_location [lindex [$driver getLocation] $axis]
-  set ordered [lsort -command [list apply {{axis a b} {
-    expr {[lindex [[$a getInst] getLocation] $axis] - [lindex [[$b getInst] getLocation] $axis]}
-  }} $axis] $sinks]
-  set half [expr {[llength $ordered] / 2}]
-  set low [lrange $ordered 0 [expr {$half - 1}]]
-  set high [lrange $ordered $half end]
-  # the half farther from the driver gets the new buffer
-  set low_far [expr {abs([lindex [[[lindex $low 0] getInst] getLocation] $axis] - $driver_location)}]
-  set high_far [expr {abs([lindex [[[lindex $high end] getInst] getLocation] $axis] - $driver_location)}]
-  set moved [expr {$high_far >= $low_far ? $high : $low}]
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $moved {
-    lassign [[$iterm getInst] getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
+  set parts [split_parts $sinks $split_span]
+  if {[llength $parts] < 2} {
+    # the registers lie close together: halve them along the longer side
+    lassign [iterm_span $sinks] width height
+    set parts [split_parts $sinks [expr {$width + $height - 1}]]
+  }
+  # the part whose centre lies nearest the leaf buffer stays on it
+  lassign [$driver getLocation] driver_x driver_y
+  set centres {}
+  set nearest 0
+  set nearest_distance -1
+  foreach part $parts {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $part {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set centre [list [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]]
+    set distance [expr {abs([lindex $centre 0] - $driver_x) + abs([lindex $centre 1] - $driver_y)}]
+    if {$nearest_distance < 0 || $distance < $nearest_distance} {
+      set nearest_distance $distance
+      set nearest [llength $centres]
+    }
+    lappend centres $centre
+  }
+  set moved_count 0
+  for {set index 0} {$index < [llength $parts]} {incr index} {
+    if {$index == $nearest} {
+      continue
+    }
+    set part [lindex $parts $index]
+    set centre [lindex $centres $index]
+    incr copy_count
+    set copy [odb::dbInst_create $block [$driver getMaster] "clock_split_$copy_count"]
+    $copy setLocation {*}$centre
+    $copy setPlacementStatus PLACED
+    [$copy findITerm A] connect [[$driver findITerm A] getNet]
+    set copy_net [odb::dbNet_create $block "clock_split_${copy_count}_out"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm Y] connect $copy_net
+    foreach iterm $part {
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    incr moved_count [llength $part]
   }
   incr split_count
-  set copy [odb::dbInst_create $block [$driver getMaster] "clock_split_$split_count"]
-  $copy setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
-  $copy setPlacementStatus PLACED
-  [$copy findITerm A] connect [[$driver findITerm A] getNet]
-  set copy_net [odb::dbNet_create $block "clock_split_${split_count}_out"]
-  $copy_net setSigType CLOCK
-  [$copy findITerm Y] connect $copy_net
-  foreach iterm $moved {
-    $iterm disconnect
-    $iterm connect $copy_net
-  }
-  puts [format "eco: clock net %s split, %.1f ps at SS, %d of %d registers to clock_split_%d" \
-    [$net getName] $worst [llength $moved] [llength $sinks] $split_count]
+  puts [format "eco: clock net %s split, %.1f ps at SS, %d of %d registers to %d copies of its buffer" \
+    [$net getName] $worst $moved_count [llength $sinks] [expr {[llength $parts] - 1}]]
 }
-puts "eco: $split_count clock leaf nets split"
+puts "eco: $split_count clock leaf nets split, $copy_count copies of their buffers"
 
 # Balance the block's clock on the routed parasitics (flow/alkes_mms/clock_balance.tcl):
 # eco-3 read 600.4 ps of insertion and 123.7 ps of skew at SS, against 595 and 100.
