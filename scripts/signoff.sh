@@ -44,7 +44,7 @@ step slice_layout make slice-eco && step slice_views make top-views || { finish;
 # the slice's sign-off beside the top's build, on 3 threads (6 and 12 for the builds
 # would oversubscribe the machine's cores otherwise)
 (
-  step signoff_slice signoff run signoff/alkes_slice.toml -j 3
+  step signoff_slice signoff run signoff/alkes_slice.toml -j 3 --record
   step shift_ir_slice make shift-ir-slice
 ) &
 
@@ -58,7 +58,7 @@ step top_layout make top-final &&
 # Three lanes side by side on the final databases: the top's sign-off command; shift IR
 # and the timing checks; the scan chains, which write the committed chain files and so
 # run one after another, and the hand-off views.
-step signoff_top signoff run signoff/alkes_mms.toml -j 8 &
+step signoff_top signoff run signoff/alkes_mms.toml -j 8 --record &
 (
   step shift_ir_top make shift-ir-top
   step flat_timing make flat-timing

@@ -135,9 +135,15 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 log_cmd global_route -start_incremental
 
-# Repair slew and capacitance, which are alike in every mode
+# Repair slew and capacitance, which are alike in every mode. Every sign-off mode holds
+# scan_en by case analysis, and eco-3 left 24 scan-enable pins of column bank 3 at 320
+# to 334 ps of slew (limit 320 ps), so the repair reads the constraints with the test
+# pins free, as the flow's own repairs do.
+set ::env(FLOW_TEST_PINS_FREE) 1
 read_mode func $signoff_spef
 log_cmd repair_design_helper
+unset ::env(FLOW_TEST_PINS_FREE)
+read_mode func $signoff_spef
 report_mode repaired_drv func
 
 # Split the tree's leaf nets whose registers see a slow clock edge. Sign-off holds
