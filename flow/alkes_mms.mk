@@ -23,7 +23,7 @@ TOP_MAKE        = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=
                   DONT_USE_CELLS="$(TOP_DONT_USE)" SLICE_VIEWS=$(TOP_VIEWS)
 
 .PHONY: top-synth top-floorplan top-place top-grt top-cts top-route top-final top-clock-report \
-        top-views top-bumps top-picture top-clean
+        top-views top-bumps top-picture top-picture-final top-clean
 
 # synthesis, with the slices as black boxes
 top-synth:
@@ -94,6 +94,13 @@ top-picture: top-place
 	mkdir -p $(TOP_RUNS)
 	$(TOP_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/alkes_mms/picture.py RUN_LOG_NAME_STEM=picture \
 	  PICTURE=$(TOP_RUNS)/alkes_mms_place.png
+
+# picture of the routed top, the ECO's database (TOP_STAGE), with its signal wires
+top-picture-final:
+	mkdir -p $(TOP_RUNS)
+	$(TOP_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/alkes_mms/picture.py RUN_LOG_NAME_STEM=picture_final \
+	  PICTURE_DB=$(TOP_WORK)/results/asap7/alkes_mms/$(TOP_STAGE)/6_final.odb PICTURE_WIRES=1 \
+	  PICTURE=$(TOP_RUNS)/final.png
 
 top-clean:
 	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/objects $(TOP_WORK)/reports

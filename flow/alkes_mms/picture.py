@@ -1,4 +1,7 @@
-# Picture of the placed top
+# Picture of the placed or routed top
+#
+# Reads PICTURE_DB (by default 3_place.odb under RESULTS_DIR). With PICTURE_WIRES = 1 the
+# signal wires are drawn too, lower layers (M2 to M4) lighter than upper ones (M5 to M7).
 
 import os
 import struct
@@ -18,6 +21,8 @@ COLOURS = {
     "VDD": (230, 120, 120),
     "VSS": (120, 150, 230),
     "pin": (0, 140, 0),
+    "wire_low": (215, 215, 215),
+    "wire_high": (170, 200, 170),
 }
 
 
@@ -54,7 +59,7 @@ def microns(block, value):
 def main():
     tech = Tech()
     design = Design(tech)
-    design.readDb(os.path.join(os.environ["RESULTS_DIR"], "3_place.odb"))
+    design.readDb(os.environ.get("PICTURE_DB") or os.path.join(os.environ["RESULTS_DIR"], "3_place.odb"))
     block = design.getBlock()
     die = block.getDieArea()
     canvas = Canvas(microns(block, die.xMax()), microns(block, die.yMax()))
@@ -66,6 +71,25 @@ def main():
             for shape in swire.getWires():
                 if not shape.isVia() and shape.getTechLayer().getName() == "M9":
                     canvas.box(um(shape.xMin()), um(shape.yMin()), um(shape.xMax()), um(shape.yMax()), net_name)
+
+    # Draw the signal wires
+    if os.environ.get("PICTURE_WIRES") == "1":
+        path = odb.dbWirePath()
+        path_shape = odb.dbWirePathShape()
+        for net in block.getNets():
+            wire = net.getWire()
+            if net.isSpecial() or wire is None:
+                continue
+            paths = odb.dbWirePathItr()
+            paths.begin(wire)
+            while paths.getNextPath(path):
+                while paths.getNextShape(path_shape):
+                    shape = path_shape.shape
+                    if shape.isVia():
+                        continue
+                    layer = shape.getTechLayer().getName()
+                    colour = "wire_low" if layer in ("M1", "M2", "M3", "M4") else "wire_high"
+                    canvas.box(um(shape.xMin()), um(shape.yMin()), um(shape.xMax()), um(shape.yMax()), colour)
 
     # Draw the slices, then the spine cells and clock roots
     for inst in block.getInsts():
