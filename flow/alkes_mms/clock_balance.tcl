@@ -7,15 +7,21 @@
 # top's own registers spread from 477 ps (column bank 2's data registers, below its clock
 # gate) to 600 ps (the lookup unit's descriptor queues, below the tree builder's chain of
 # delay buffers to their clock gates). The tree builder balanced them on the placement's
-# estimate. This step balances them on the routed top's parasitics, at SS without
-# derates:
-#   1. each column mux's output is delayed until its slices' clock pins meet the
-#      latest column's, which narrows the slices' share of the window;
-#   2. a delay buffer that the tree builder put above late registers is taken out
-#      where every register below it stays inside the window;
-#   3. buffers are put in front of each leaf buffer whose registers come early.
-# The window is the slices' registers' span widened to the skew limit less a guard,
-# and capped at the insertion limit less the guard.
+# estimate. On route-9, a later placement of the same netlist, it put two delay buffers
+# (49 ps) on the trunk above every column, and the slices' registers came to 549 to
+# 640 ps. This step balances the tree on the routed top's parasitics, at SS without
+# derates, into the window that both limits leave: every sink from the insertion limit
+# less the skew limit (495 ps) to the insertion limit less a guard. A sink is a leaf
+# buffer with its registers, or a slice's clock pin with the slice's own insertion from
+# its view.
+#   1. Above the latest sink, the nearest of the tree builder's delay buffers without
+#      which no sink below it falls out of the window altogether is taken out, until
+#      no sink is late or none can be helped. Where there is none, the sink's branch
+#      skips the buffer that drives it. Sinks that this leaves early are delayed in
+#      the next step.
+#   2. Early sinks are delayed, one buffer a round, in front of their leaf buffer or,
+#      for slices, at their column mux's output, up to the later of the window's end
+#      and the latest sink left.
 
 source [file join [file dirname [info script]] slice_tree.tcl]
 
@@ -29,8 +35,8 @@ proc clock_balance::is_repeater {ref} {
   return [expr {[string match BUF* $ref] || [string match HB*x* $ref]}]
 }
 
-# Register clock pins and slice clock pins below a pin of the tree, through buffers
-# and clock gates. Returns {registers slices}.
+# Register clock pins and slice clock pins below a pin of the tree, through buffers,
+# clock gates and clock muxes. Returns {registers slices}.
 proc clock_balance::cone {pin} {
   set registers {}
   set slices {}
@@ -51,6 +57,8 @@ proc clock_balance::cone {pin} {
         }
       } elseif {[string match ICG* $ref]} {
         lappend stack [get_pins [get_full_name $cell]/GCLK]
+      } elseif {[string match AO22* $ref]} {
+        lappend stack [get_pins [get_full_name $cell]/Y]
       } elseif {[is_repeater $ref]} {
         lappend stack [get_pins [get_full_name $cell]/Y]
       } elseif {[get_property $load is_register_clock]} {
@@ -120,13 +128,56 @@ proc clock_balance::bypass {inst_name} {
   odb::dbNet_destroy $out_net
 }
 
-# Balance the tree. guard is kept inside both limits, in ps. Returns the number of
-# buffers added and taken out.
+# The block's sinks as items, each with its earliest and latest arrival: a leaf buffer
+# of the top with its registers, or a slice's clock pin with the slice's own insertion
+proc clock_balance::items {tree_min tree_max} {
+  set items {}
+  dict for {leaf pins} [leaves] {
+    lassign [span $pins] early late
+    lappend items [list leaf $leaf $early $late]
+  }
+  foreach pin [get_pins u_slice_*/clk] {
+    set value [arrival $pin]
+    lappend items [list slice [get_full_name $pin] [expr {$value + $tree_min}] [expr {$value + $tree_max}]]
+  }
+  return $items
+}
+
+# The next pin up the tree from a cell's clock input: a buffer's A, a clock gate's CLK,
+# a clock mux's A1 (the functional clock); "" above the root
+proc clock_balance::input_of {cell} {
+  set ref [get_property $cell ref_name]
+  set name [get_full_name $cell]
+  if {[string match ICG* $ref]} {
+    return [get_pins $name/CLK]
+  } elseif {[string match AO22* $ref]} {
+    return [get_pins $name/A1]
+  } elseif {[is_repeater $ref]} {
+    return [get_pins $name/A]
+  }
+  return ""
+}
+
+# The latest arrival of every sink below a tree pin, slices with their own insertion
+proc clock_balance::cone_late {pin tree_max} {
+  lassign [cone $pin] registers slices
+  set values [lmap register $registers {arrival $register}]
+  foreach slice $slices {
+    lappend values [expr {[arrival $slice] + $tree_max}]
+  }
+  return [tcl::mathfunc::max {*}$values]
+}
+
+# Balance the tree into the window that both limits leave, less a guard in ps at the
+# late end: every sink between the insertion limit less the skew limit and the
+# insertion limit less the guard. Returns the numbers of buffers added and taken out.
 proc clock_balance::run {guard} {
   variable count
   set skew_limit 100.0
   set insertion_limit 595.0
   lassign [slice_clock_tree $::env(SLICE_VIEWS)/alkes_slice_slow.lib] tree_min tree_max
+  set high [expr {$insertion_limit - $guard}]
+  set low [expr {$insertion_limit - $skew_limit}]
 
   # Nominal delays, as the block's clock is judged
   set_timing_derate -early 1.0 -cell_delay
@@ -134,108 +185,112 @@ proc clock_balance::run {guard} {
   set_timing_derate -early 1.0 -net_delay
   set_timing_derate -late 1.0 -net_delay
 
-  # 1. Columns: delay each column mux's output to the latest column
-  set column_pins [dict create]
-  for {set column 0} {$column < 4} {incr column} {
-    set mux_out [get_pins u_reset_test.u_column_clock_mux_$column.u_mux/Y]
-    lassign [cone $mux_out] registers slices
-    if {[llength $slices] != 2 || [llength $registers] != 0} {
-      error "clock balance: column $column's mux clocks [llength $slices] slices and [llength $registers] registers"
-    }
-    dict set column_pins $column $slices
-  }
-  set latest_pin [tcl::mathfunc::max {*}[lmap pin [get_pins u_slice_*/clk] {arrival $pin}]]
-  dict for {column slices} [dict get $column_pins] {
-    for {set added 0} {$added < 6} {incr added} {
-      lassign [span $slices] early late
-      set lag [expr {$latest_pin - $late}]
-      puts [format "clock balance: column %d slices at %.1f to %.1f ps, %.1f ps before the latest column" \
-        $column $early $late $lag]
-      set mux_out [get_pins u_reset_test.u_column_clock_mux_$column.u_mux/Y]
-      set net [get_nets -of_objects $mux_out]
-      set loads [get_pins -of_objects $net -filter "direction == input"]
-      # one buffer delays a BUFx24 input by about 15 ps: add one while that narrows the gap
-      if {$lag < 8.0} {
-        break
-      }
-      delay $net $loads "column $column's clock"
-    }
-  }
+  set items [items $tree_min $tree_max]
+  set earliest [tcl::mathfunc::min {*}[lmap item $items {lindex $item 2}]]
+  set latest [tcl::mathfunc::max {*}[lmap item $items {lindex $item 3}]]
+  puts [format "clock balance: sinks at %.1f to %.1f ps at SS without derates, window %.1f to %.1f ps" \
+    $earliest $latest $low $high]
 
-  # The window of the top's registers
-  set slice_pins [get_pins u_slice_*/clk]
-  lassign [span $slice_pins] pin_early pin_late
-  set slice_early [expr {$pin_early + $tree_min}]
-  set slice_late [expr {$pin_late + $tree_max}]
-  set low [expr {$slice_late - ($skew_limit - $guard)}]
-  set high [expr {min($slice_early + $skew_limit - $guard, $insertion_limit - $guard)}]
-  puts [format "clock balance: slices' registers %.1f to %.1f ps, the top's window %.1f to %.1f ps" \
-    $slice_early $slice_late $low $high]
-
-
-  # 2. Late registers: take out the nearest tree builder's delay buffer above them
-  # whose registers all stay at or above the window's low edge without it
+  # 1. Late sinks: take out the nearest of the tree builder's delay buffers above the
+  # latest sink whose latest sink stays above the window's early end without it
   set removed 0
-  for {set round 0} {$round < 20} {incr round} {
-    set late_leaf ""
+  set stuck {}
+  for {set round 0} {$round < 40} {incr round} {
+    set late_item ""
     set latest $high
-    dict for {leaf pins} [leaves] {
-      lassign [span $pins] early late
-      if {$late > $latest} {
+    foreach item [items $tree_min $tree_max] {
+      lassign $item kind name early late
+      if {$late > $latest && $name ni $stuck} {
         set latest $late
-        set late_leaf $leaf
+        set late_item $item
       }
     }
-    if {$late_leaf eq ""} {
+    if {$late_item eq ""} {
       break
     }
+    lassign $late_item kind name
+    set pin [expr {$kind eq "leaf" ? [input_of [get_cells $name]] : [get_pins $name]}]
     set found ""
-    set pin [get_pins $late_leaf/A]
-    while {1} {
+    while {$pin ne ""} {
       set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
       if {$driver eq ""} {
         break
       }
       set cell [get_cells -of_objects $driver]
-      set name [get_full_name $cell]
-      set ref [get_property $cell ref_name]
-      if {[string match delaybuf_* $name]} {
-        set step [expr {[arrival $driver] - [arrival [get_pins $name/A]]}]
-        lassign [cone $driver] registers slices
-        if {[llength $slices] == 0 && [llength $registers] > 0} {
-          lassign [span $registers] early late
-          if {$early - $step >= $low} {
-            set found $name
-            break
-          }
+      if {[string match delaybuf_* [get_full_name $cell]]} {
+        set step [expr {[arrival $driver] - [arrival [get_pins [get_full_name $cell]/A]]}]
+        if {[cone_late $driver $tree_max] - $step >= $low} {
+          set found [get_full_name $cell]
+          break
         }
       }
-      if {[string match ICG* $ref]} {
-        set pin [get_pins $name/CLK]
-      } elseif {[is_repeater $ref]} {
-        set pin [get_pins $name/A]
-      } else {
-        break
+      set pin [input_of $cell]
+    }
+    if {$found ne ""} {
+      puts [format "clock balance: %s taken out (%.1f ps) for %s at %.1f ps" $found $step $name $latest]
+      bypass $found
+      incr removed
+      continue
+    }
+    # Otherwise the sink's branch skips the buffer that drives it: the branch's input
+    # moves to that buffer's input net, or the buffer is taken out where it drives
+    # nothing else
+    set pin [expr {$kind eq "leaf" ? [input_of [get_cells $name]] : [get_pins $name]}]
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    set cell [expr {$driver eq "" ? "" : [get_cells -of_objects $driver]}]
+    if {$cell ne "" && [string match BUF* [get_property $cell ref_name]]} {
+      set step [expr {[arrival $driver] - [arrival [get_pins [get_full_name $cell]/A]]}]
+      if {[cone_late [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"] $tree_max] \
+            - $step >= $low || $kind eq "slice"} {
+        set loads [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"]
+        if {[llength $loads] == 1} {
+          puts [format "clock balance: %s taken out (%.1f ps) for %s at %.1f ps" [get_full_name $cell] $step $name $latest]
+          bypass [get_full_name $cell]
+        } else {
+          set block [ord::get_db_block]
+          set iterm [$block findITerm [get_full_name $pin]]
+          set upper [[[$block findInst [get_full_name $cell]] findITerm A] getNet]
+          $iterm disconnect
+          $iterm connect $upper
+          puts [format "clock balance: %s moves above %s (%.1f ps) at %.1f ps" $name [get_full_name $cell] $step $latest]
+        }
+        incr removed
+        continue
       }
     }
-    if {$found eq ""} {
-      puts [format "clock balance: %s at %.1f ps has no delay buffer above it to take out" $late_leaf $latest]
-      break
-    }
-    puts [format "clock balance: %s taken out (%.1f ps) for %s at %.1f ps" $found $step $late_leaf $latest]
-    bypass $found
-    incr removed
+    puts [format "clock balance: %s at %.1f ps has no buffer above it to take out or skip" $name $latest]
+    lappend stuck $name
   }
 
-  # 3. Early registers: delay their leaf buffers, one buffer a round
-  set added_before $count
-  for {set round 0} {$round < 6} {incr round} {
+  # 2. Early sinks: delay them, one buffer a round, up to the later of the window's
+  # late end and the latest sink left. A slice is delayed with its column, at the
+  # column mux's output.
+  for {set round 0} {$round < 8} {incr round} {
+    set items [items $tree_min $tree_max]
+    set latest [tcl::mathfunc::max $high {*}[lmap item $items {lindex $item 3}]]
+    set floor [expr {max($low, $latest - ($skew_limit - $guard))}]
+    set columns [dict create]
     set delayed 0
-    dict for {leaf pins} [leaves] {
-      lassign [span $pins] early late
-      if {$early < $low && $late + 15.0 <= $high} {
-        set input [get_pins $leaf/A]
-        delay [get_nets -of_objects $input] $input "leaf $leaf at [format %.1f $early] ps"
+    foreach item $items {
+      lassign $item kind name early late
+      if {$kind eq "slice"} {
+        set column [expr {[string index [lindex [split $name /] 0] end] / 2}]
+        dict lappend columns $column $item
+        continue
+      }
+      if {$early < $floor && $late + 15.0 <= $latest} {
+        set input [input_of [get_cells $name]]
+        delay [get_nets -of_objects $input] $input "leaf $name at [format %.1f $early] ps"
+        incr delayed
+      }
+    }
+    dict for {column slices} $columns {
+      set early [tcl::mathfunc::min {*}[lmap item $slices {lindex $item 2}]]
+      set late [tcl::mathfunc::max {*}[lmap item $slices {lindex $item 3}]]
+      if {$early < $floor && $late + 15.0 <= $latest} {
+        set net [get_nets -of_objects [get_pins u_reset_test.u_column_clock_mux_$column.u_mux/Y]]
+        delay $net [get_pins -of_objects $net -filter "direction == input"] \
+          "column $column's slices at [format %.1f $early] ps"
         incr delayed
       }
     }
@@ -245,16 +300,12 @@ proc clock_balance::run {guard} {
   }
 
   # Report the result
-  set all_top {}
-  dict for {leaf pins} [leaves] {
-    lappend all_top {*}$pins
-  }
-  lassign [span $all_top] top_early top_late
-  lassign [span $slice_pins] pin_early pin_late
-  set block_early [expr {min($top_early, $pin_early + $tree_min)}]
-  set block_late [expr {max($top_late, $pin_late + $tree_max)}]
-  puts [format "clock balance: top's registers %.1f to %.1f ps, slices' pins %.1f to %.1f ps, block %.1f to %.1f ps (skew %.1f ps) at SS without derates" \
-    $top_early $top_late $pin_early $pin_late $block_early $block_late [expr {$block_late - $block_early}]]
+  set items [items $tree_min $tree_max]
+  set earliest [tcl::mathfunc::min {*}[lmap item $items {lindex $item 2}]]
+  set latest [tcl::mathfunc::max {*}[lmap item $items {lindex $item 3}]]
+  set pins [lmap item $items {expr {[lindex $item 0] eq "slice" ? [lindex $item 3] - $tree_max : [continue]}}]
+  puts [format "clock balance: sinks at %.1f to %.1f ps (skew %.1f ps), slices' pins %.1f to %.1f ps, at SS without derates" \
+    $earliest $latest [expr {$latest - $earliest}] [tcl::mathfunc::min {*}$pins] [tcl::mathfunc::max {*}$pins]]
   puts "clock balance: [expr {$count}] buffers added, $removed delay buffers taken out"
   return [list $count $removed]
 }

@@ -270,10 +270,11 @@ puts "eco: $split_count clock leaf nets split, $copy_count copies of their buffe
 
 # Balance the block's clock on the routed parasitics (flow/alkes_mms/clock_balance.tcl):
 # eco-3 read 600.4 ps of insertion and 123.7 ps of skew at SS, against 595 and 100.
-# Run on eco-3's database, the step read the block's registers at 503.1 to 595.0 ps
-# (skew 92.0 ps) at SS without derates, with 54 buffers added and 3 of the tree
-# builder's delay buffers taken out; setup stayed at -67.6 ps before repair and hold
-# fell to -45.9 ps at FF on scan inputs, which the hold repair below mends.
+# Run alone on route-9's routed database and sign-off's extraction of it, the step
+# took the block's sinks from 508.9 to 632.9 ps to 494.8 to 586.9 ps at SS without
+# derates (skew 92.1 ps), with 15 buffers added and 9 taken out or skipped; setup went
+# from -106.7 ps to -59.4 ps before repair and hold to -56.0 ps at FF, mostly on scan
+# inputs, which the hold repair below mends.
 if {[env_var_equals ECO_CLOCK_BALANCE 1]} {
   source [file join [file dirname [info script]] clock_balance.tcl]
   read_mode func $signoff_spef
