@@ -6,9 +6,10 @@ ECO_INPUT_DB ?= $(TOP_RESULTS)/6_final.odb
 ECO_SPEF_DIR ?= $(CURDIR)/build/signoff/alkes_mms/parasitics
 ECO_FULL_ROUTE ?= 1
 # repair margins in ps (flow/alkes_mms/eco.tcl): eco-3 lost 79 ps of setup and 28 ps of
-# hold from the repair's reading to the routed top
+# hold from the repair's reading to the routed top. A hold margin of 30 ps (eco-5) put in
+# 4,006 hold buffers, against 1,195 at 15 ps (eco-3).
 ECO_SETUP_MARGIN ?= 50
-ECO_HOLD_MARGIN ?= 30
+ECO_HOLD_MARGIN ?= 15
 # clock balancing of the routed top (flow/alkes_mms/clock_balance.tcl), with a guard in
 # ps inside the block's skew and insertion limits
 ECO_CLOCK_BALANCE ?= 1

@@ -396,6 +396,23 @@ log_cmd global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 report_mode global_route func
 
+# Repair slew and capacitance again on the global route's estimate of every net. The
+# repairs above read sign-off's parasitics, which hold no wire for a net that the ECO
+# made, so each new buffer read as driving no wire: on eco-5 the hold repair's HB4xp67
+# cells read met, and 3 to 4 ns of slew once routed, with setup at -1.96 ns. The new
+# cells are placed and routed globally again.
+estimate_parasitics -global_routing
+report_mode estimated func
+log_cmd global_route -start_incremental
+log_cmd repair_design_helper
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+log_cmd detailed_placement
+check_placement -verbose
+log_cmd global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_drv.rpt
+estimate_parasitics -global_routing
+report_mode repaired_gr func
+
 # Route every signal net again from the global route (ECO_FULL_ROUTE = 1), as the
 # second routing pass did on eco-2: the router's repair around the changed nets alone
 # left 143 markers there that its last passes did not touch. Otherwise only the
