@@ -152,7 +152,8 @@ report_mode repaired_drv func
 # gathered over 200 um (column banks 2 and 3). At SS those pins read 5 to 7% above
 # TT, so a leaf net is split when a register reads more than 55 ps at SS. Its
 # registers are divided in halves along the longer side of their box, again and
-# again, until each part spans at most ECO_CLOCK_SPLIT_SPAN um (width plus height).
+# again, until each part spans at most ECO_CLOCK_SPLIT_SPAN um (width plus height);
+# at 0, once, into two halves, as on eco-3.
 # The part nearest the leaf buffer stays on it, and every other part gets a copy of
 # the leaf buffer, fed from the same net and placed at the part's centre, so that all
 # keep the tree's depth. eco-3 split each net in two halves only: a half of
@@ -214,7 +215,7 @@ foreach net [$block getNets] {
   if {$worst <= $split_limit} {
     continue
   }
-  set parts [split_parts $sinks $split_span]
+  set parts [expr {$split_span > 0 ? [split_parts $sinks $split_span] : [list $sinks]}]
   if {[llength $parts] < 2} {
     # the registers lie close together: halve them along the longer side
     lassign [iterm_span $sinks] width height
@@ -400,18 +401,22 @@ report_mode global_route func
 # repairs above read sign-off's parasitics, which hold no wire for a net that the ECO
 # made, so each new buffer read as driving no wire: on eco-5 the hold repair's HB4xp67
 # cells read met, and 3 to 4 ns of slew once routed, with setup at -1.96 ns. The new
-# cells are placed and routed globally again.
-estimate_parasitics -global_routing
-report_mode estimated func
-log_cmd global_route -start_incremental
-log_cmd repair_design_helper
-source $::env(PRE_GLOBAL_ROUTE_TCL)
-log_cmd detailed_placement
-check_placement -verbose
-log_cmd global_route -end_incremental -allow_congestion \
-  -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_drv.rpt
-estimate_parasitics -global_routing
-report_mode repaired_gr func
+# cells are placed and routed globally again (ECO_GR_REPAIR = 1). On route-9 the
+# estimate stopped with RSZ-0074 on a net whose global route no longer reached a pin,
+# so the step is off until that is mended.
+if {[env_var_equals ECO_GR_REPAIR 1]} {
+  estimate_parasitics -global_routing
+  report_mode estimated func
+  log_cmd global_route -start_incremental
+  log_cmd repair_design_helper
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+  log_cmd detailed_placement
+  check_placement -verbose
+  log_cmd global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_drv.rpt
+  estimate_parasitics -global_routing
+  report_mode repaired_gr func
+}
 
 # Route every signal net again from the global route (ECO_FULL_ROUTE = 1), as the
 # second routing pass did on eco-2: the router's repair around the changed nets alone
