@@ -40,3 +40,8 @@ alkes_mms,route-8,GDS (M9 12 um; slack clocks electrical ir checked alone),-43.5
 alkes_mms,eco-2,timing ECO on route-8 and second routing pass; sign-off (SIGNOFF OPEN),-246.5,-6228.0,-18.3,,0,5648.9,2026-12-25
 alkes_mms,eco-3,timing ECO on route-8 with delay cells for hold only and every net routed again; sign-off (SIGNOFF OPEN),-67.6,-922.4,-13.1,,0,5650.2,2026-12-25
 alkes_mms,ir-trial-m7,"IR only, on eco-3's database with M7 pairs centred on the slices: VDD 1.79%, VSS 1.85% at 0.096 um (2.05%, 2.10% at 0.384 um)",,,,,,,2026-12-25
+alkes_slice,route-6 (make signoff),"route-6 built again from a clean checkout by make signoff at 317ae17, router counts pass for pass the same; sign-off PASS",12.7,,4.0,,0,3700.3,2026-12-25
+alkes_mms,cts-9,"clock tree on the centred M7 grid (make signoff at 317ae17), placement estimate",0.7,,15.0,,,,2026-12-25
+alkes_mms,grt-12,"global route on cts-9 (no repair; no overflow)",-90.3,,-36.0,0,,,2026-12-25
+alkes_mms,route-9,"GDS (make signoff at 317ae17); on sign-off's extraction, hold -30.3 ps in func and -83.0 ps in shift and capture at FF",-106.7,-882.6,-83.0,0,0,,2026-12-25
+alkes_mms,eco-5,"timing ECO on route-9 with 50/30 ps margins and the first clock balancing (make signoff at 317ae17); sign-off FAIL (hold buffers and one split clock net without wire in the ECO's timing)",-1959.5,-201200,-797.3,,1,6070.8,2026-12-25

@@ -812,3 +812,121 @@ now centres each M7 pair on the slice's centre line, its two straps
 The flow takes 0.096 um (the limit is 2.1%). The trial's database is not a
 flow result: its signal wires on M7 were not routed around the moved straps,
 so only the IR figures were read from it.
+
+make signoff from a clean checkout (route-9, eco-5)
+---------------------------------------------------
+
+``make signoff`` ran end to end on a clean checkout of commit 317ae17, into
+an empty build folder, from 05:04 to 08:27 UTC (3 h 23 min). It built the
+slice from its RTL to GDS, the slice's views, the top from its RTL to GDS
+(route-9), sign-off's extraction of the routed top, the timing ECO (eco-5),
+both levels' sign-off, both shift IR configurations, the project's own
+checks and the hand-off views. Step times:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time
+   * - slice to GDS (``make slice-eco``)
+     - built
+     - 53 min
+   * - slice views, one corner a session
+     - built
+     - 1 min
+   * - top to GDS (route-9)
+     - built
+     - 43 min
+   * - sign-off's extraction of route-9
+     - built
+     - 1 min
+   * - timing ECO and its second routing pass (eco-5)
+     - built
+     - 60 min
+   * - ``signoff run signoff/alkes_slice.toml``
+     - SIGNOFF PASS, 28 checks
+     - 25 min, beside the top's build
+   * - ``signoff run signoff/alkes_mms.toml``
+     - SIGNOFF FAIL (below)
+     - 45 min
+   * - shift IR, slice and top
+     - pass: 0.06% and 0.07%; 0.74% and 0.77% at 238 mW
+     - 3 and 13 min
+   * - chain definitions, scan shift of the slice (8 chains) and top (73)
+     - pass
+     - 8 min
+   * - flat timing, clock report
+     - fail (below)
+     - 6 and 3 min
+   * - SLVT share, partition shape, well taps, SRAM pads, four-state reset
+     - pass (SLVT 7.6% of the block's cells)
+     - under 1 min
+   * - hand-off views (``make handoff``)
+     - written
+     - 2 min
+
+The slice repeated route-6 exactly (the router's counts pass for pass, setup
++12.7 ps and hold +4.0 ps).
+
+Route-9 is the top of route-8's flow on the centred M7 grid. The grid moved
+the global placement by one iteration, and the tree builder then put two
+delay buffers (49 ps) on the trunk above all four columns, so the slices'
+clock pins came 57 ps later than on route-8. The clock tree step read setup
++0.7 ps and hold +15.0 ps on the placement's estimate, the global route no
+overflow (setup -90.3 ps, hold -36.0 ps on its estimate, before repair), and
+the router finished with no violation. On sign-off's extraction route-9 read
+setup -106.7 ps at SS (33 endpoints) and hold -30.3 ps in func and -83.0 ps
+in shift and capture at FF.
+
+eco-5 ran the ECO of commit 317ae17: margins of 50 ps (setup) and 30 ps
+(hold) and the clock balancing step's first version. The balancing added 397
+buffers in front of early leaves and took none out, since route-9's slices
+alone already reached 640 ps; the hold repair added 4,006 hold buffers (1,195
+on eco-3); 5,160 cells in all. The ECO's timer read setup +50.0 ps and hold
++30.0 ps before routing. Its router left one marker, and the second pass,
+which routed every net again, left the same one. Sign-off of eco-5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - eco-5
+   * - verdict
+     - SIGNOFF FAIL: 22 checks pass; routing (one M2 spacing marker at
+       ``desc_open_data[21]``), ir (its pending row no longer fails) and
+       record (figures off runs/signoff.csv) fail; drc, lvs, slack, clocks
+       and electrical are open
+   * - setup at SS
+     - -1959.5 ps, 1,453 endpoints
+   * - hold
+     - -756.6 ps at SS and -797.3 ps at FF
+   * - IR, VDD / VSS
+     - 1.79% / 1.85% at 576 mW (limit 2.1%): met
+   * - clock slew at TT
+     - 1,737.4 ps at ``u_decision.decision_word[33]``, 82 pins
+   * - slew / capacitance at SS
+     - 133 pins (worst 4.08 ns at ``wire22795``, then hold buffers at 3.1
+       ns) / 8 pins (hold buffers driving up to 125 fF)
+   * - port skew of ``clk``
+     - 65.3 ps at SS (limit 50 ps)
+   * - DRC, LVS
+     - M4.W.3 only (14,451) and the 3,464 wells of ``u_slice_6``, as before
+   * - block clock (``make clock-report``)
+     - insertion 1,427.2 ps, skew 877.6 ps at SS
+
+Two causes were read in the reports. First, the hold repair's HB4xp67 cells
+drove up to 125 fF once routed: the ECO times on sign-off's parasitics, which
+hold no wire for a net that the ECO made, so every new buffer read as
+driving no wire. Second, the clock leaf net that the ECO split below the
+decision unit's word gate: its copy of the leaf buffer, 81 um from the net
+that feeds it, read 787 ps of wire delay and 2.37 ns of slew at its input
+(flat timing's worst hold path). Both come from the ECO, not from route-9.
+
+A first trial of the same ECO on route-8 (eco-4) was stopped in detailed
+routing to leave the cores to ``make signoff``; it is not recorded further.
+
+The flow's defaults went back to eco-3's ECO settings after eco-5 (commit
+a716443): margins of 10 and 15 ps, leaf nets split once in halves, and the
+clock balancing and the repair on the global route's estimate off, behind
+their switches (flow/eco.mk).
