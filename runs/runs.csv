@@ -45,3 +45,4 @@ alkes_mms,cts-9,"clock tree on the centred M7 grid (make signoff at 317ae17), pl
 alkes_mms,grt-12,"global route on cts-9 (no repair; no overflow)",-90.3,,-36.0,0,,,2026-12-25
 alkes_mms,route-9,"GDS (make signoff at 317ae17); on sign-off's extraction, hold -30.3 ps in func and -83.0 ps in shift and capture at FF",-106.7,-882.6,-83.0,0,0,,2026-12-25
 alkes_mms,eco-5,"timing ECO on route-9 with 50/30 ps margins and the first clock balancing (make signoff at 317ae17); sign-off FAIL (hold buffers and one split clock net without wire in the ECO's timing)",-1959.5,-201200,-797.3,,1,6070.8,2026-12-25
+alkes_mms,eco-6,"timing ECO on route-9 with eco-3's settings and slew repair with the test pins free (commit a716443); sign-off of slack, clocks, electrical, ir and routing only: ir and routing met",-121.7,-3706.3,-30.7,,0,,2026-12-25

@@ -930,3 +930,58 @@ The flow's defaults went back to eco-3's ECO settings after eco-5 (commit
 a716443): margins of 10 and 15 ps, leaf nets split once in halves, and the
 clock balancing and the repair on the global route's estimate off, behind
 their switches (flow/eco.mk).
+
+eco-3's ECO settings on route-9 (eco-6)
+---------------------------------------
+
+``make top-eco ECO_VARIANT=eco6`` on route-9's database and sign-off's
+extraction of it, with the flow of commit a716443: eco-3's margins (10 and
+15 ps), leaf nets split once in halves, no clock balancing, and slew repaired
+with the test pins free. 1,654 cells were added (1,519 hold buffers). The
+ECO's timer read setup +11.1 ps and hold +15.0 ps before routing; its router
+left no marker. ``signoff run signoff/alkes_mms.toml -D top_stage=eco6 --only
+slack,clocks,electrical,ir,routing`` (the other checks were not run on
+eco-6):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - route-9 (sign-off's extraction, read by the ECO)
+     - eco-6
+   * - setup at SS
+     - -106.7 ps, 33 endpoints
+     - -121.7 ps, 51 endpoints (column bank 0's ``answer_rank`` to the
+       lookup unit's ``result_age``)
+   * - hold
+     - -30.3 ps in func, -83.0 ps in shift and capture, at FF
+     - -30.7 ps at FF in every mode (column bank 3's scan inputs), -21.8 ps
+       at SS in shift and capture (``scan_in[4]`` into slice 0)
+   * - clock slew at TT
+     -
+     - 131.5 ps on 8 pins (``u_decision.decision_word[36]``)
+   * - port skew of ``clk``
+     -
+     - 54.4 ps at SS on 3 of 604 port registers (limit 50 ps)
+   * - slew / capacitance at SS
+     -
+     - 9 pins (worst ``wire16570`` at 532 ps) / met
+   * - IR, VDD / VSS
+     -
+     - 1.79% / 1.85%: met
+   * - routing
+     -
+     - no violation
+
+``make clock-report TOP_STAGE=eco6``: block insertion 621.6 ps and skew
+130.1 ps at SS, skew 104.7 ps at FF. ``make flat-timing TOP_STAGE=eco6``:
+setup -121.7 ps at SS, hold -30.7 ps at FF in func and capture, -34.8 ps at
+SS in shift, on paths inside the slices (runs/alkes_mms/flat_timing.txt,
+clock_report.txt).
+
+So the ECO at these settings costs setup (-106.7 to -121.7 ps) while it
+mends most of the hold misses: its repairs read every new net without a wire.
+The next ECO has to time new nets on an estimate of their wires (the repair
+on the global route's estimate, ECO_GR_REPAIR, stopped with RSZ-0074 where
+the global-route hook had moved cells after their nets were routed), and the
+block clock needs the balancing step routed.
