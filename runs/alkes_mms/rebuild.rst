@@ -975,9 +975,10 @@ eco-6):
 
 ``make clock-report TOP_STAGE=eco6``: block insertion 621.6 ps and skew
 130.1 ps at SS, skew 104.7 ps at FF. ``make flat-timing TOP_STAGE=eco6``:
-setup -121.7 ps at SS, hold -30.7 ps at FF in func and capture, -34.8 ps at
-SS in shift, on paths inside the slices (runs/alkes_mms/flat_timing.txt,
-clock_report.txt).
+setup -121.7 ps at SS, hold -30.7 ps at FF in func and capture, and -34.8 ps
+at SS in shift at the ``apb_prdata`` outputs, where sign-off reads +112.0 ps
+of output hold; the cause of that difference has not been found
+(runs/alkes_mms/flat_timing.txt, clock_report.txt).
 
 So the ECO at these settings costs setup (-106.7 to -121.7 ps) while it
 mends most of the hold misses: its repairs read every new net without a wire.

@@ -137,9 +137,10 @@ slices' centre lines. Open, and listed in signoff/pending with their figures
   M4 pad over the SRAMs on a supply pin of its own net, and `make well-taps`
   finds a tap in every n-well of the top's GDS (both on eco-5).
 * Flat timing of both levels (`make flat-timing`, eco-6) agrees with
-  sign-off on setup (-121.7 ps) and on hold at FF (-30.7 ps); in shift at SS
-  it reads -34.8 ps against sign-off's -21.8 ps, on paths inside the slices,
-  which sign-off times by the slice's views.
+  sign-off on setup (-121.7 ps) and on hold at FF (-30.7 ps). In shift at SS
+  its worst hold is -34.8 ps at the `apb_prdata` outputs, where sign-off
+  reads +112.0 ps of output hold: the two disagree there by 147 ps, and the
+  cause has not been found.
 
 The ECO stage (`make top-eco`, flow/alkes_mms/eco.tcl and eco_reroute.tcl)
 rebuilds the power grid above M7, splits slow clock leaf nets, repairs slew
