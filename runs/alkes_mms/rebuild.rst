@@ -980,6 +980,11 @@ at SS in shift at the ``apb_prdata`` outputs, where sign-off reads +112.0 ps
 of output hold; the cause of that difference has not been found
 (runs/alkes_mms/flat_timing.txt, clock_report.txt).
 
+Two earlier builds under the name eco6 were discarded before this one: the
+first, with the second form of the clock balancing and the finer leaf splits
+but the same blind timing of new nets, was stopped in detailed routing; the
+second stopped with RSZ-0074 in the repair on the global route's estimate.
+
 So the ECO at these settings costs setup (-106.7 to -121.7 ps) while it
 mends most of the hold misses: its repairs read every new net without a wire.
 The next ECO has to time new nets on an estimate of their wires (the repair
