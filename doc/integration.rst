@@ -1,22 +1,31 @@
 Alkes-MMS integration notes
 ===========================
 
-Alkes-MMS is a hard block of 791.96 x 315.38 um in ASAP7 that selects, for
-every 16 KiB block of a backup stream, between local LZ, long-range and dedup
-coding, and emits one 64-bit decision per block. It runs on one core clock at
-1.0 GHz and one APB clock at 100 MHz, and is powered from bumps over its whole
-area. You place it with the ingress on the west and the egress on the east.
-The chip carries two such blocks, and each is integrated in the same way.
+Alkes-MMS is a hard block in ASAP7 that decides, for every 16 KiB block of a
+backup stream, between local LZ, long-range and dedup coding, and emits one
+64-bit decision per block. It runs on one core clock at 1.0 GHz and one APB
+clock at 100 MHz, and is powered from bumps over its whole area. The chip
+carries two such blocks, and each is integrated in the same way. Eight match
+slices (``alkes_slice``) are hardened once and placed under the top
+(``alkes_mms``), so you receive views of both levels.
 
 The behaviour at the ports, the registers and the resets is specified in
 *Alkes-MMS interface*. These notes cover what you need around the block.
 
-Ports
------
+Every figure below names the run that made it. The runs are listed in the
+project's run table. The slice is route-6, signed off. The latest routed top
+is eco-6, the flow's timing ECO on route-9, which was judged by sign-off's
+slack, clocks, electrical, IR and routing checks only. The latest complete
+``make signoff`` run, from commit 317ae17, built route-9 and its ECO eco-5.
+The design is not signed off at the top level, so every top figure will
+change with the final run. Replace the run names with it when it lands.
 
-Coordinates are from the block's lower left corner. The spine band, where the
-west and east pins sit, runs from y = 133.66 to 181.72 um. Every port is
-assumed to be driven by a BUFx4 and to see a load of 10 fF.
+Outline and pins
+----------------
+
+The block is 793.71 x 316.08 um (route-9 and eco-6). Coordinates below are
+from its lower left corner and come from eco-6's database. The spine, where
+the west and east pins sit, runs from y = 134.01 to 182.07 um.
 
 .. list-table::
    :header-rows: 1
@@ -25,57 +34,97 @@ assumed to be driven by a BUFx4 and to see a load of 10 fF.
      - Ports
      - Pins
      - Layers
-     - Delay outside the block
-   * - west, spine band
-     - ``in_tvalid``, ``in_tdata[255:0]``, ``in_tlast``, ``in_tid[2:0]``
-     - 261
+     - Position (um)
+   * - west
+     - ``in_tvalid``, ``in_tready``, ``in_tlast``, ``in_tid[2:0]``,
+       ``in_tdata[255:0]``
+     - 262
      - M4, M6
-     - input, 400 ps
-   * - west, spine band
-     - ``in_tready``
-     - 1
+     - y = 139.24 to 176.82
+   * - east
+     - ``out_valid``, ``out_ready``, ``out_decision[63:0]``
+     - 66
      - M4, M6
-     - output, 400 ps
-   * - east, spine band
-     - ``out_valid``, ``out_decision[63:0]``
-     - 65
-     - M4, M6
-     - output, 450 ps
-   * - east, spine band
-     - ``out_ready``
-     - 1
-     - M4, M6
-     - input, 450 ps
+     - y = 153.35 to 162.68
    * - south centre
-     - ``clk``, ``rst_n``
-     - 2
+     - ``clk``, ``rst_n``, ``apb_*``, ``scan_mode``, ``scan_en``
+     - 94
      - M3, M5
-     -
+     - x = 391.39 to 400.31
    * - south centre
-     - ``apb_pclk``, ``apb_presetn``, ``apb_paddr[11:0]``, ``apb_psel``,
-       ``apb_penable``, ``apb_pwrite``, ``apb_pwdata[31:0]``,
-       ``apb_pstrb[3:0]``, ``apb_pprot[2:0]``, ``apb_prdata[31:0]``,
-       ``apb_pready``, ``apb_pslverr``
-     - 90
-     - M3, M5
-     - 4 ns of 10 ns
-   * - south centre
-     - ``scan_mode``, ``scan_en``, ``scan_in[72:64]``, ``scan_out[72:64]``
+     - ``scan_in`` and ``scan_out`` bits 64 to 72 (the top's chains)
      - 18
      - M3, M5
-     - 4 ns of 10 ns
-   * - south, channel between columns 0 and 1 (x = 197.3 to 203.7 um) and
-       between columns 2 and 3 (x = 588.3 to 594.7 um)
-     - ``scan_clk`` of each column, ``scan_in`` and ``scan_out`` bits
-       ``16c`` to ``16c + 15``
-     - 33 per column
-     - M3, M5
-     - 4 ns of 10 ns
+     - x = 400.39 to 402.04
+   * - south, channel between columns 0 and 1
+     - ``scan_clk0``, ``scan_clk1``, ``scan_in`` and ``scan_out`` bits 0 to 31
+     - 66
+     - M3 (``scan_in``), M5
+     - x = 197.85 to 204.19
+   * - south, channel between columns 2 and 3
+     - ``scan_clk2``, ``scan_clk3``, ``scan_in`` and ``scan_out`` bits 32 to 63
+     - 66
+     - M3 (``scan_in``), M5
+     - x = 589.53 to 595.87
 
-The block has 570 signal pins. Budgets count from the mean arrival of the
-clock at the block's registers. In shift and capture, ``in_*`` and ``out_*``
-also get 4 ns. The block's LEF obstructs every routing layer over its whole
-area, so plan no chip wires across it.
+The block has 572 signal pins. The LEF abstract obstructs every routing layer
+over the whole area, so plan no chip wires across the block. Its VDD and VSS
+pins hold the block's supply grid, whose M9 straps take the bumps (see Power
+below).
+
+Port budgets, drivers and loads
+-------------------------------
+
+Budgets count from the mean arrival of the clock at the block's registers,
+which the SDC of each mode gives as a reference pin. The block takes the rest
+of the cycle. Your logic must deliver inputs and take outputs within the
+outside share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Clock
+     - Outside
+     - Inside
+   * - ``in_*`` inputs and ``in_tready``
+     - func
+     - ``clk``
+     - 400 ps
+     - 600 ps
+   * - ``out_*`` outputs and ``out_ready``
+     - func
+     - ``clk``
+     - 450 ps
+     - 550 ps
+   * - ``apb_*``
+     - func
+     - ``apb_pclk``
+     - 4.0 ns
+     - 6.0 ns
+   * - ``in_*``, ``out_*``, ``apb_*``, ``scan_mode``, ``scan_en``
+     - shift, capture
+     - ``scan_clk0``
+     - 4.0 ns
+     - 6.0 ns
+   * - ``scan_in``, ``scan_out`` of column ``c``
+     - shift, capture
+     - ``scan_clkc``
+     - 4.0 ns
+     - 6.0 ns
+   * - ``rst_n``, ``apb_presetn``
+     - every mode
+     - none
+     - asynchronous
+     - 1.0 ns from the pin to the first synchronizer stage
+
+The block was timed with every input driven by a ``BUFx4_ASAP7_75t_R``
+(``clk`` included) and every output loaded with 10 fF. Drive the ports at
+least as strongly, and load the outputs no more, or time the boundary again
+with your own drivers. The Liberty views are written without the drivers,
+so that your tool adds its own, and they count the clock insertion inside
+their arcs.
 
 Clocks
 ------
@@ -85,109 +134,170 @@ Clocks
 
    * - Clock
      - Frequency
-     - What you must provide
+     - What you provide
    * - ``clk``
      - 1.0 GHz
-     - Insertion from the pin to any register is at most 595 ps at every
-       corner (planned at 550 ps), with at most 100 ps of skew across the
-       block. Balance the DMA and encoder trees to that arrival.
+     - Balance the DMA and encoder trees to the insertion below.
    * - ``apb_pclk``
      - 100 MHz
      - Asynchronous to ``clk``. No phase relation is needed.
    * - ``scan_clk0`` to ``scan_clk3``
      - 100 MHz
-     - Rising at 0, 2.5, 5.0 and 7.5 ns. Driven only while ``scan_mode`` is 1.
+     - Rising at 0, 2.5, 5.0 and 7.5 ns. Driven only while ``scan_mode`` is
+       1. Not balanced against ``clk``.
+
+The insertion of ``clk`` from its pin to the block's registers and SRAM
+clock pins, on eco-6's extraction, is given below. The mean arrival is
+sign-off's, midway between early and late. The spread and skew are those of
+``make clock-report``, without derates. Balance the neighbours to the mean
+arrival at each corner, since the port budgets count from it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Mean arrival (ps)
+     - Earliest to latest (ps)
+     - Skew (ps)
+     - Run
+   * - SS (0.63 V, 100 C)
+     - 552.4
+     - 491.6 to 621.6
+     - 130.1
+     - eco-6
+   * - TT (0.7 V, 25 C)
+     - 442.6
+     - not measured
+     - not measured
+     - eco-6
+   * - FF (0.77 V, 0 C)
+     - 387.1
+     - 340.2 to 445.0
+     - 104.7
+     - eco-6
+
+The specification allows at most 595 ps of insertion and 100 ps of skew at
+every corner. Eco-6 misses both at SS and the skew at FF, so these figures
+will change with the final run. Inside each slice, the clock pin's insertion
+is 246.4 to 247.4 ps at SS and 164.7 to 165.6 ps at FF, with 58 ps and 42 ps
+of skew (route-6, read in eco-6).
 
 ``clk`` must keep running while ``rst_n`` is low, and ``apb_pclk`` while
-``apb_presetn`` is low. Neither the scan clocks nor ``apb_pclk`` is balanced
-against ``clk``.
+``apb_presetn`` is low.
 
 Resets
 ------
 
-``rst_n`` and ``apb_presetn`` are asynchronous, active low, and synchronized
-inside the block, so you need no reset synchronizer of your own. Each may be
-asserted alone at any time. Hold each one for at least the minimum length
-given in *Alkes-MMS interface*, section Resets, with its clock running. After
-``rst_n`` rises, the block clears its tables and then raises ``in_tready``.
-APB accesses until then complete with ``apb_pslverr``.
+``rst_n`` and ``apb_presetn`` are asynchronous and active low, and each is
+synchronized inside the block, so you need no reset synchronizer of your own.
+Either may be asserted alone at any time. Hold each for at least its minimum
+length with its clock running (*Alkes-MMS interface*, section Resets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - After release
+   * - ``rst_n``
+     - 8 ``clk`` cycles
+     - The block clears its tables and raises ``in_tready`` at most 300
+       ``clk`` cycles after the pin rises. APB accesses until then complete
+       with ``apb_pslverr``.
+   * - ``apb_presetn``
+     - 4 ``apb_pclk`` cycles
+     - The first access waits for the core's acknowledge to fall.
 
 Scan
 ----
 
-The block has full scan with synchronous resets. ``scan_mode`` is static and
-selects the scan clocks through a mux at each clock root. ``scan_en`` selects
-shift and forces every clock gate open.
+The block has full scan with synchronous resets and clock gating. Hold
+``scan_mode`` and ``scan_en`` at 0 in functional operation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - Clocks
+   * - func
+     - 0
+     - 0
+     - ``clk``, ``apb_pclk``
+   * - shift
+     - 1
+     - 1
+     - ``scan_clk0`` to ``scan_clk3``
+   * - capture
+     - 1
+     - 0
+     - ``scan_clk0`` to ``scan_clk3``
+
+``scan_mode`` is static. It selects the test clocks through a mux at each
+column's clock root and at the top's core and APB roots. ``scan_en`` forces
+every clock gate open and holds every SRAM chip enable off. Column ``c``
+(slices ``2c`` and ``2c + 1``) shifts on ``scan_clkc``, and the top's own
+chains on ``scan_clk0``, so the four phases spread the shift current over the
+period.
 
 .. list-table::
    :header-rows: 1
 
    * - Chains
-     - Level
-     - Shift clock
-     - Pins
-   * - ``16c`` to ``16c + 15``
-     - slices ``2c`` and ``2c + 1`` of column ``c``
-     - scan clock ``c``
-     - south channel between columns 0 and 1 (``c`` = 0, 1) or 2 and 3
-       (``c`` = 2, 3)
+     - Cells
+     - Test clock
+     - Length (flops)
+   * - ``8s`` to ``8s + 7``
+     - slice ``s``
+     - ``scan_clk`` of column ``s / 2``
+     - 519, and 515 for the eighth chain of each slice
    * - 64 to 72
      - top
      - ``scan_clk0``
-     - south centre
+     - 796, and 788 for chain 72
 
-Every chain holds at most 800 flops and lies within one level, so a chain's
-``scan_in`` and ``scan_out`` are both timed against its own scan clock, and
-you need no lockup latch at the block's boundary. The four phases stand 2.5 ns
-apart to spread the shift current. The chain definitions give each chain's
-length and flop order for your test program.
+Each chain's ``scan_in`` and ``scan_out`` are timed against its own test
+clock, and no chain leaves its level, so you need no lockup latch at the
+block's boundary. Chain 68 holds one lockup latch, after its 87th flop, where
+it passes from the APB root to the core root. The lengths are those of the
+chain definitions of eco-5 (``make signoff`` at 317ae17) and route-6. The
+chains of eco-6, written from its database for the hand-off, have the same
+lengths.
 
-Hand-off views
---------------
+The chain definitions (``NAME_chains.txt``) give each chain as a block of
+lines between ``chain N`` and ``end``:
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Contents
-     - Status
-   * - GDS
-     - the top with the eight slices merged, and the slice alone
-     - not built yet
-   * - LEF
-     - abstract of ``alkes_mms`` with its signal pins and the M9 supply pins
-     - not built yet
-   * - Liberty
-     - timing model of ``alkes_mms`` for SS (0.63 V, 100 C), TT (0.7 V,
-       25 C) and FF (0.77 V, 0 C), each written with one corner loaded
-     - not built yet
-   * - netlist
-     - final Verilog of ``alkes_mms`` and ``alkes_slice``
-     - not built yet
-   * - SPEF
-     - one extraction of each level, since the kit has one RC set
-     - not built yet
-   * - SDC
-     - one per mode (func, shift, capture)
-     - not written yet
-   * - chain definitions
-     - length and flop order of the 73 chains
-     - not built yet
-   * - IR reports
-     - static drop in func and in shift
-     - not built yet
+   * - Line
+     - Meaning
+   * - ``scan_in PORT``, ``scan_out PORT``
+     - the chain's ports
+   * - ``clock NAME``, ``phase T ns``
+     - its test clock and the clock's rising edge within the 10 ns period
+   * - ``length N``
+     - its flops
+   * - ``parity P``
+     - 1 where ``scan_out`` gives the inverse of the bit shifted in
+   * - ``flop N NAME I``
+     - the Nth flop from ``scan_in``, with I = 1 where it holds the inverse
+       of the bit shifted in
+   * - ``lockup N NAME I``
+     - a lockup latch after the Nth flop
 
-None of these views exists yet, because the design has not been synthesized.
-Once they exist, note that the SRAMs have typical views only, so every timing
-figure of the Liberty views that passes through an SRAM rests on a derated
-typical model and is an estimate.
+The top's file names each slice cell by its full path
+(``u_slice_3/...``). The slice's file gives ``clk`` as the clock, which in
+the block is the test clock of the slice's column.
 
 Power
 -----
 
-The block has one supply pair, VDD and VSS, at 0.7 V nominal (0.63 V at the
-slow corner and 0.77 V at the fast one). It expects bumps on a 50 um array
-over its whole area, VDD and VSS alternating in a checkerboard.
+The block has one supply pair, VDD and VSS, at 0.7 V nominal (0.63 V at SS
+and 0.77 V at FF). It expects bumps on a 50 um array over its whole area, VDD
+and VSS alternating in a checkerboard. Each bump lands on the M9 straps of
+its own rail, which pass under its pad.
 
 .. list-table::
    :header-rows: 1
@@ -195,22 +305,150 @@ over its whole area, VDD and VSS alternating in a checkerboard.
    * - Item
      - Value
    * - bump sites
-     - x = 20.98 + 50 ``i`` um (``i`` from 0 to 15), y = 32.69 + 50 ``j`` um
-       (``j`` from 0 to 5)
-   * - nets
-     - VDD where ``i + j`` is even, VSS where it is odd, 48 each
-   * - block pins
-     - an M9 rectangle of 4.0 x 25 um under each bump, on the strap of its
-       net
-   * - peak power (estimate)
-     - 250 to 290 mW, of which 180 mW is SRAM
-   * - current per bump (estimate)
-     - 8.6 mA at 290 mW
-   * - static IR inside the block
-     - at most 3% per rail at 1.25 times peak power
+     - x = 21.855 + 50 ``i`` um (``i`` from 0 to 15), y = 33.04 + 50 ``j``
+       um (``j`` from 0 to 5)
+   * - rails
+     - VDD where ``i + j`` is even, VSS where it is odd, 48 bumps each
+   * - pad
+     - 25 um
+   * - M9 straps
+     - six of each rail through every bump column, 2.0 um wide and 1.0 um
+       apart, VDD west of the column centre and VSS east of it
 
-The drop above the bumps, in the package and the chip's own grid, is outside
-the block's budget. Peak power assumes every slice at full rate on
-incompressible data with every SRAM accessed each cycle, and the SRAM figures
-are estimates. Shift power is far lower, because shift runs at 100 MHz with
-the SRAMs held off.
+Power and IR are computed at the typical corner. The functional peak has
+every slice at full rate on random data with each SRAM charged at the
+specification's figure every cycle. Shift has every chain shifting random data
+with the clock gates forced open, and each slice at its own shift power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Level
+     - Power
+     - Worst drop, VDD
+     - Worst drop, VSS
+     - Run
+   * - functional peak
+     - top (block)
+     - 575 mW
+     - 12.5 mV (1.79%) at ``u_slice_4`` (494.79, 243.45)
+     - 13.0 mV (1.85%) at ``u_slice_1`` (103.11, 73.02)
+     - eco-6
+   * - functional peak
+     - slice
+     - 69.8 mW
+     - 1.45 mV (0.21%)
+     - 1.84 mV (0.26%)
+     - route-6
+   * - shift
+     - top (block)
+     - 238 mW
+     - 5.2 mV (0.74%)
+     - 5.4 mV (0.77%)
+     - eco-5
+   * - shift
+     - slice
+     - 29.0 mW
+     - 0.45 mV (0.06%)
+     - 0.48 mV (0.07%)
+     - route-6
+
+At the functional peak each bump carries about 17 mA (575 mW at 0.7 V over 48
+bumps of a rail). The top's drop is measured from the bumps to the slices'
+M6 straps and the spine's cells, and the slice's from its M6 straps to its
+cells, so the two add.
+
+The specification allows 3% per rail at 1.25 times peak power, which the
+block splits as 2.1% for the top and 0.3% for the slice at peak (2.4% in all,
+3.0% at 1.25 times). On the figures above the block drops 2.11% at peak on
+VSS (2.64% at 1.25 times) and 2.00% on VDD. The drop above the bumps, in the
+package and the chip's own grid, is not part of these figures or of the
+block's limit, so your supply budget must carry it apart. The block leaves
+0.36% of its own 3% unused on VSS, which you may not count on until the final
+run confirms it.
+
+Registers
+---------
+
+The APB register map, the access rules and the errors are specified in
+*Alkes-MMS interface*, section Registers, with the APB timing below it.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels into ``build/handoff``, from
+the databases that sign-off judges: the slice's final database and the top's
+``TOP_STAGE`` database (the timing ECO's by default). ``MANIFEST`` lists each
+file with its sha256, the database and stage it came from and how it was
+made, and ``SHA256SUMS`` lets you check the files with ``sha256sum -c``.
+``make handoff`` ends with ``make handoff-check``, which holds each level's
+netlist, abstract, chain definitions and parasitics to its database. The
+netlist must hold the same instances, cells and nets as a netlist written
+from the database, the abstract the database's die size and ports, and the
+chains the lengths of the definitions that the scan shift simulation reads.
+``make handoff-check-selftest`` shows the check refusing the route stage's
+netlist, a wrong abstract and a shortened chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files of each level
+     - Made by
+   * - GDS
+     - ``NAME.gds`` (the top with the slices merged)
+     - the flow's final stage
+   * - LEF abstract
+     - ``NAME.lef``
+     - ``write_abstract_lef`` on the final database
+   * - Liberty
+     - ``NAME_slow.lib``, ``NAME_fast.lib``, ``NAME_typical.lib``
+     - ``write_timing_model`` in func, one corner's libraries alone in each
+       session, without port drivers, on that corner's parasitics
+   * - netlist
+     - ``NAME.v``
+     - the flow's final stage, physical-only cells left out
+   * - SPEF
+     - ``NAME_slow.spef``, ``NAME_fast.spef``, ``NAME_typical.spef``
+     - sign-off's extraction of the final database where it has run on it,
+       otherwise the flow's ``6_final.spef`` for every corner, as the
+       manifest states. The kit has one RC set, so the three are the same.
+   * - SDC
+     - ``NAME_func.sdc``, ``NAME_shift.sdc``, ``NAME_capture.sdc``
+     - the constraints resolved on the final database, with the drivers and
+       loads above
+   * - chain definitions
+     - ``NAME_chains.txt``
+     - converted from the definitions that the scan shift simulation reads
+   * - IR reports
+     - ``NAME_ir_func.txt``, ``NAME_ir_shift.txt``
+     - summarized from sign-off's IR runs: load, worst drop per rail and
+       its place, and the five worst nodes
+
+The hand-off refuses a chain definition or an IR report that was made from
+another database, so it must run after ``make chains`` and after sign-off's
+IR checks in func and shift on the same databases. The Liberty views are of
+func only. Time shift and capture at the chip level with the netlist, the
+SPEF and the SDC of those modes.
+
+``make signoff`` at 317ae17 wrote an earlier form of these views from eco-5
+and route-6. Do not use its top SDC files, which left ``scan_mode`` and
+``scan_en`` free in every mode and counted the budgets from the ideal clock
+edge. The present form was written with ``TOP_STAGE=eco6`` from eco-6 and
+route-6, after the shift IR configuration had been run on eco-6 (237 mW,
+0.74% on VDD and 0.77% on VSS, as on eco-5), and ``make handoff-check``
+passed on both levels.
+
+Estimates
+---------
+
+The SRAM macros have a typical view only. Their timing carries a 10% derate
+at SS and FF, and their power is the specification's figure per access, not
+a characterized one. Every figure that rests on them is therefore an
+estimate. That covers the slice's internal timing at its SRAMs, and the clock
+insertion and skew of both levels, whose latest sink at SS is an SRAM clock
+pin (eco-6). It also covers the peak power, the current per bump and the
+functional IR drop of both levels, of which the SRAMs are 180 mW. The shift
+power is an estimate too, since each slice's share keeps the SRAMs'
+functional figure although their chip enables are held off in shift.

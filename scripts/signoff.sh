@@ -7,8 +7,8 @@ log_dir=build/signoff_all
 mkdir -p "$log_dir"
 results_file="$log_dir/results.txt"
 : > "$results_file"
-# threads of the hand-off views, which run beside the top's sign-off
-handoff_threads="${HANDOFF_THREADS:-4}"
+# threads of the hand-off views, which run after every other step
+handoff_threads="${HANDOFF_THREADS:-8}"
 
 # run one step, its log in build/signoff_all and its result in results.txt; returns
 # the step's failure so that a lane can stop
@@ -57,7 +57,8 @@ step top_layout make top-final &&
 
 # Three lanes side by side on the final databases: the top's sign-off command; shift IR
 # and the timing checks; the scan chains, which write the committed chain files and so
-# run one after another, and the hand-off views.
+# run one after another. The hand-off views come last, since they take the chain
+# definitions and both IR reports of the final databases.
 step signoff_top signoff run signoff/alkes_mms.toml -j 8 --record &
 (
   step shift_ir_top make shift-ir-top
@@ -73,6 +74,7 @@ step signoff_top signoff run signoff/alkes_mms.toml -j 8 --record &
   step chains make chains
   step scan_shift_slice make scan-shift LEVEL=alkes_slice
   step scan_shift_top make scan-shift LEVEL=alkes_mms
-  step handoff make handoff NUM_CORES="$handoff_threads"
 ) &
+wait
+step handoff make handoff NUM_CORES="$handoff_threads"
 finish
