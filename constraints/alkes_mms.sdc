@@ -165,6 +165,18 @@ if {$mode eq "func"} {
   set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks clk]
   set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_pclk]
 
+  # Bound the held access (hold_address, hold_write, hold_wdata, hold_strobe) by two
+  # core periods. The APB side loads these registers only while capture is true, which
+  # excludes the cycle in which raise is true and every cycle in which request is high,
+  # and raise needs captured, so the registers settle at least one APB period (10 ns)
+  # before request rises and stay unchanged until the acknowledge has returned. The core
+  # acts on them only in the cycle after request_sync rises, and request_sync is request
+  # after two core flops, so the capturing edge comes at least two core periods after
+  # request has risen. The held access therefore has 12 ns. Bound by one core period,
+  # the read multiplexer into response_data and the ingress unit's serial registers
+  # missed it by up to 103.8 ps on eco-6.
+  set_max_delay 2000 -ignore_clock_latency -from [get_cells u_apb.hold_*] -to [get_clocks clk]
+
   # resets
   set core_reset_clock clk
   set apb_reset_clock apb_pclk

@@ -72,3 +72,9 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_bytes_per_cycle"
 min = 31.0
+
+# outline at RTL freeze: slices at 54% utilization and 3:2, 10.35 um channels,
+# 48.06 um spine (793.71 x 316.08 um)
+[[goal]]
+figure = "die_area_um2"
+max = 251000.0

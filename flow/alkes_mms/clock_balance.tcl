@@ -1,19 +1,18 @@
-# Clock balancing of the routed top, sourced by the timing ECO (flow/alkes_mms/eco.tcl)
+# Clock balancing of the top, sourced after the tree is built (flow/alkes_mms/cts_post.tcl)
+# and by the timing ECO (flow/alkes_mms/eco.tcl)
 #
 # The block's clock is judged from the clk pin to every register, the slices' own
-# included: insertion at most 595 ps and skew at most 100 ps at each corner, without
-# OCV derates. On eco-3 at SS the slices' clock pins stood 316 ps (column 0) to 340 ps
-# (column 3) after clk, and their registers 189 to 248 ps after their pins, while the
-# top's own registers spread from 477 ps (column bank 2's data registers, below its clock
-# gate) to 600 ps (the lookup unit's descriptor queues, below the tree builder's chain of
-# delay buffers to their clock gates). The tree builder balanced them on the placement's
-# estimate. On route-9, a later placement of the same netlist, it put two delay buffers
-# (49 ps) on the trunk above every column, and the slices' registers came to 549 to
-# 640 ps. This step balances the tree on the routed top's parasitics, at SS without
-# derates, into the window that both limits leave: every sink from the insertion limit
-# less the skew limit (495 ps) to the insertion limit less a guard. A sink is a leaf
-# buffer with its registers, or a slice's clock pin with the slice's own insertion from
-# its view.
+# included, at each corner without OCV derates. The slices are the deepest branch: their
+# registers come 149 to 215 ps after their clock pins at SS (the slice view's clock tree
+# paths), behind about 300 ps of trunk and column mux. The tree builder balances every
+# branch to the latest on the placement's estimate, and on route-9 it put two delay
+# buffers (49 ps) on the trunk above every column and five (140 ps) above the top's
+# ungated registers, which took the block to 621.6 ps of insertion. This step balances
+# the tree at SS into a window that ends at a given insertion and is a given skew wide.
+# A sink is a leaf buffer with its registers, or a slice's clock pin with the slice's
+# own insertion from its view.
+#   0. With the window's end set to "slices", the tree builder's delay buffers above the
+#      slices alone are taken out, and the window ends at the latest slice register.
 #   1. Above the latest sink, the nearest of the tree builder's delay buffers without
 #      which no sink below it falls out of the window altogether is taken out, until
 #      no sink is late or none can be helped. Where there is none, the sink's branch
@@ -56,11 +55,11 @@ proc clock_balance::cone {pin} {
           lappend slices $load
         }
       } elseif {[string match ICG* $ref]} {
-        lappend stack [get_pins [get_full_name $cell]/GCLK]
+        lappend stack [pin_of $cell GCLK]
       } elseif {[string match AO22* $ref]} {
-        lappend stack [get_pins [get_full_name $cell]/Y]
+        lappend stack [pin_of $cell Y]
       } elseif {[is_repeater $ref]} {
-        lappend stack [get_pins [get_full_name $cell]/Y]
+        lappend stack [pin_of $cell Y]
       } elseif {[get_property $load is_register_clock]} {
         lappend registers $load
       }
@@ -93,7 +92,7 @@ proc clock_balance::leaves {} {
       continue
     }
     set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-    dict lappend leaves [get_full_name [get_cells -of_objects $driver]] $pin
+    dict lappend leaves [get_cells -of_objects $driver] $pin
   }
   return $leaves
 }
@@ -113,9 +112,9 @@ proc clock_balance::delay {net loads label} {
 }
 
 # Take a buffer out of the tree: its loads move to its input net
-proc clock_balance::bypass {inst_name} {
-  set block [ord::get_db_block]
-  set inst [$block findInst $inst_name]
+proc clock_balance::bypass {cell} {
+  set input_net [get_nets -of_objects [pin_of $cell A]]
+  set inst [sta::sta_to_db_inst $cell]
   set in_net [[$inst findITerm A] getNet]
   set out_net [[$inst findITerm Y] getNet]
   foreach iterm [$out_net getITerms] {
@@ -126,6 +125,7 @@ proc clock_balance::bypass {inst_name} {
   }
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $out_net
+  est::estimate_parasitic_net $input_net
 }
 
 # The block's sinks as items, each with its earliest and latest arrival: a leaf buffer
@@ -138,7 +138,7 @@ proc clock_balance::items {tree_min tree_max} {
   }
   foreach pin [get_pins u_slice_*/clk] {
     set value [arrival $pin]
-    lappend items [list slice [get_full_name $pin] [expr {$value + $tree_min}] [expr {$value + $tree_max}]]
+    lappend items [list slice $pin [expr {$value + $tree_min}] [expr {$value + $tree_max}]]
   }
   return $items
 }
@@ -147,13 +147,23 @@ proc clock_balance::items {tree_min tree_max} {
 # a clock mux's A1 (the functional clock); "" above the root
 proc clock_balance::input_of {cell} {
   set ref [get_property $cell ref_name]
-  set name [get_full_name $cell]
   if {[string match ICG* $ref]} {
-    return [get_pins $name/CLK]
+    return [pin_of $cell CLK]
   } elseif {[string match AO22* $ref]} {
-    return [get_pins $name/A1]
+    return [pin_of $cell A1]
   } elseif {[is_repeater $ref]} {
-    return [get_pins $name/A]
+    return [pin_of $cell A]
+  }
+  return ""
+}
+
+# A cell's pin by its library name. Cell names from the tree builder can hold a
+# slash, so pins are never looked up by their full name.
+proc clock_balance::pin_of {cell name} {
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin lib_pin_name] eq $name} {
+      return $pin
+    }
   }
   return ""
 }
@@ -168,22 +178,45 @@ proc clock_balance::cone_late {pin tree_max} {
   return [tcl::mathfunc::max {*}$values]
 }
 
-# Balance the tree into the window that both limits leave, less a guard in ps at the
-# late end: every sink between the insertion limit less the skew limit and the
-# insertion limit less the guard. Returns the numbers of buffers added and taken out.
-proc clock_balance::run {guard} {
-  variable count
-  set skew_limit 100.0
-  set insertion_limit 595.0
-  lassign [slice_clock_tree $::env(SLICE_VIEWS)/alkes_slice_slow.lib] tree_min tree_max
-  set high [expr {$insertion_limit - $guard}]
-  set low [expr {$insertion_limit - $skew_limit}]
-
-  # Nominal delays, as the block's clock is judged
+# Time with nominal delays, as the block's clock is judged
+proc clock_balance::nominal {} {
   set_timing_derate -early 1.0 -cell_delay
   set_timing_derate -late 1.0 -cell_delay
   set_timing_derate -early 1.0 -net_delay
   set_timing_derate -late 1.0 -net_delay
+}
+
+# Balance the tree into a window of the given skew in ps that ends at the given
+# insertion in ps, or at the latest slice register when that is "slices". The refresh
+# command estimates the parasitics again before buffers are inserted. With
+# skip_buffers 0 a late sink is never moved above the buffer that drives it. The timer's
+# derates are set to 1 and stay so. Returns the numbers of buffers added and taken out.
+proc clock_balance::run {high skew refresh {skip_buffers 1}} {
+  variable count
+  lassign [slice_clock_tree $::env(SLICE_VIEWS)/alkes_slice_slow.lib] tree_min tree_max
+
+  nominal
+
+  # 0. Take out the delay buffers above the slices alone, and end the window at the
+  # latest slice register
+  set removed 0
+  if {$high eq "slices"} {
+    foreach inst [[ord::get_db_block] getInsts] {
+      set name [$inst getName]
+      if {![string match delaybuf_* $name]} {
+        continue
+      }
+      set cell [get_cells $name]
+      lassign [cone [pin_of $cell Y]] registers slices
+      if {[llength $registers] == 0 && [llength $slices] > 0} {
+        puts "clock balance: $name taken out, above [llength $slices] slices and no register"
+        bypass $cell
+        incr removed
+      }
+    }
+    set high [tcl::mathfunc::max {*}[lmap pin [get_pins u_slice_*/clk] {expr {[arrival $pin] + $tree_max}}]]
+  }
+  set low [expr {$high - $skew}]
 
   set items [items $tree_min $tree_max]
   set earliest [tcl::mathfunc::min {*}[lmap item $items {lindex $item 2}]]
@@ -193,14 +226,13 @@ proc clock_balance::run {guard} {
 
   # 1. Late sinks: take out the nearest of the tree builder's delay buffers above the
   # latest sink whose latest sink stays above the window's early end without it
-  set removed 0
   set stuck {}
-  for {set round 0} {$round < 40} {incr round} {
+  for {set round 0} {$round < 100} {incr round} {
     set late_item ""
     set latest $high
     foreach item [items $tree_min $tree_max] {
-      lassign $item kind name early late
-      if {$late > $latest && $name ni $stuck} {
+      lassign $item kind object early late
+      if {$late > $latest && [get_full_name $object] ni $stuck} {
         set latest $late
         set late_item $item
       }
@@ -208,8 +240,9 @@ proc clock_balance::run {guard} {
     if {$late_item eq ""} {
       break
     }
-    lassign $late_item kind name
-    set pin [expr {$kind eq "leaf" ? [input_of [get_cells $name]] : [get_pins $name]}]
+    lassign $late_item kind object
+    set name [get_full_name $object]
+    set pin [expr {$kind eq "leaf" ? [input_of $object] : $object}]
     set found ""
     while {$pin ne ""} {
       set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
@@ -218,16 +251,16 @@ proc clock_balance::run {guard} {
       }
       set cell [get_cells -of_objects $driver]
       if {[string match delaybuf_* [get_full_name $cell]]} {
-        set step [expr {[arrival $driver] - [arrival [get_pins [get_full_name $cell]/A]]}]
+        set step [expr {[arrival $driver] - [arrival [pin_of $cell A]]}]
         if {[cone_late $driver $tree_max] - $step >= $low} {
-          set found [get_full_name $cell]
+          set found $cell
           break
         }
       }
       set pin [input_of $cell]
     }
     if {$found ne ""} {
-      puts [format "clock balance: %s taken out (%.1f ps) for %s at %.1f ps" $found $step $name $latest]
+      puts [format "clock balance: %s taken out (%.1f ps) for %s at %.1f ps" [get_full_name $found] $step $name $latest]
       bypass $found
       incr removed
       continue
@@ -235,23 +268,26 @@ proc clock_balance::run {guard} {
     # Otherwise the sink's branch skips the buffer that drives it: the branch's input
     # moves to that buffer's input net, or the buffer is taken out where it drives
     # nothing else
-    set pin [expr {$kind eq "leaf" ? [input_of [get_cells $name]] : [get_pins $name]}]
+    set pin [expr {$kind eq "leaf" ? [input_of $object] : $object}]
     set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
     set cell [expr {$driver eq "" ? "" : [get_cells -of_objects $driver]}]
-    if {$cell ne "" && [string match BUF* [get_property $cell ref_name]]} {
-      set step [expr {[arrival $driver] - [arrival [get_pins [get_full_name $cell]/A]]}]
+    if {$skip_buffers && $cell ne "" && [string match BUF* [get_property $cell ref_name]]} {
+      set step [expr {[arrival $driver] - [arrival [pin_of $cell A]]}]
       if {[cone_late [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"] $tree_max] \
             - $step >= $low || $kind eq "slice"} {
         set loads [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"]
         if {[llength $loads] == 1} {
           puts [format "clock balance: %s taken out (%.1f ps) for %s at %.1f ps" [get_full_name $cell] $step $name $latest]
-          bypass [get_full_name $cell]
+          bypass $cell
         } else {
-          set block [ord::get_db_block]
-          set iterm [$block findITerm [get_full_name $pin]]
-          set upper [[[$block findInst [get_full_name $cell]] findITerm A] getNet]
+          set lower_net [get_nets -of_objects $driver]
+          set upper_net [get_nets -of_objects [pin_of $cell A]]
+          set iterm [sta::sta_to_db_pin $pin]
+          set upper [[[sta::sta_to_db_inst $cell] findITerm A] getNet]
           $iterm disconnect
           $iterm connect $upper
+          est::estimate_parasitic_net $lower_net
+          est::estimate_parasitic_net $upper_net
           puts [format "clock balance: %s moves above %s (%.1f ps) at %.1f ps" $name [get_full_name $cell] $step $latest]
         }
         incr removed
@@ -262,24 +298,29 @@ proc clock_balance::run {guard} {
     lappend stuck $name
   }
 
+  # Refresh every estimate before buffers are inserted
+  uplevel #0 $refresh
+  nominal
+
   # 2. Early sinks: delay them, one buffer a round, up to the later of the window's
   # late end and the latest sink left. A slice is delayed with its column, at the
   # column mux's output.
   for {set round 0} {$round < 8} {incr round} {
     set items [items $tree_min $tree_max]
     set latest [tcl::mathfunc::max $high {*}[lmap item $items {lindex $item 3}]]
-    set floor [expr {max($low, $latest - ($skew_limit - $guard))}]
+    set floor [expr {max($low, $latest - $skew)}]
     set columns [dict create]
     set delayed 0
     foreach item $items {
-      lassign $item kind name early late
+      lassign $item kind object early late
+      set name [get_full_name $object]
       if {$kind eq "slice"} {
         set column [expr {[string index [lindex [split $name /] 0] end] / 2}]
         dict lappend columns $column $item
         continue
       }
       if {$early < $floor && $late + 15.0 <= $latest} {
-        set input [input_of [get_cells $name]]
+        set input [input_of $object]
         delay [get_nets -of_objects $input] $input "leaf $name at [format %.1f $early] ps"
         incr delayed
       }

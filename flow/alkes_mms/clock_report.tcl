@@ -5,7 +5,7 @@ set corner $::env(REPORT_CORNER)
 
 # Take the newest database from the clock tree onwards
 set database ""
-foreach stage {6_final 5_route 4_cts} {
+foreach stage {6_final 5_route 5_1_grt 4_cts} {
   if {[file exists $results/$stage.odb]} {
     set database $results/$stage.odb
     break
@@ -32,6 +32,12 @@ if {[file exists $spef]} {
 } elseif {[string match *4_cts* $database]} {
   estimate_parasitics -placement
   puts "Parasitics estimated from the placement"
+} elseif {[string match *5_1_grt* $database]} {
+  if {![grt::have_routes]} {
+    error "$database holds no global route"
+  }
+  estimate_parasitics -global_routing
+  puts "Parasitics estimated from the global route"
 } else {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)

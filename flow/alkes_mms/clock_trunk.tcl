@@ -4,6 +4,9 @@ source [file join [file dirname [info script]] clock_roots.tcl]
 
 set block [ord::get_db_block]
 set ::trunk_buffer BUFx12_ASAP7_75t_SL
+# The repeater at a branch's load end drives both branches of a node, about 190 um of
+# wire, which a BUFx12 drove at 124 ps of slew on cts-10b's global route.
+set ::node_buffer BUFx24_ASAP7_75t_SL
 set ::longest_segment 100.0
 set die_height [ord::dbu_to_microns [[$block getDieArea] yMax]]
 set spine_centre [expr {$die_height / 2.0}]
@@ -32,7 +35,8 @@ proc repeat_towards {net loads from to name} {
     set x [expr {$x0 + ($x1 - $x0) * $fraction}]
     set y [expr {$y0 + ($y1 - $y0) * $fraction}]
     set buffer_name ${name}_$step
-    set buffer [insert_buffer -net [get_name $net] -load_pins $loads -buffer_cell $::trunk_buffer \
+    set cell [expr {$step == $count ? $::node_buffer : $::trunk_buffer}]
+    set buffer [insert_buffer -net [get_name $net] -load_pins $loads -buffer_cell $cell \
       -location [list $x $y] -buffer_name $buffer_name -net_name ${buffer_name}_out]
     set inst [sta::sta_to_db_inst $buffer]
     place_fixed $inst $x $y
@@ -77,6 +81,30 @@ set junction_loads [concat \
   [repeat_towards $clock_net $west_loads $junction $west_node trunk_west] \
   [repeat_towards $clock_net $east_loads $junction $east_node trunk_east] $mux_pin(core)]
 repeat_towards $clock_net $junction_loads $clock_pin $junction trunk_rise
+
+# Give each slice clock pin a buffer of its own beside its column mux. The tree builder
+# then skips the column nets, where it built two levels of BUFx24 (55 ps at SS) for the
+# two pins of each column on route-9.
+foreach key {column0 column1 column2 column3} {
+  set inst [dict get $roots $key]
+  set mux_net [get_nets -of_objects [get_pins [$inst getName]/Y]]
+  lassign $mux_at($key) mux_x mux_y
+  foreach pin [get_pins -of_objects $mux_net -filter "direction == input"] {
+    set slice [get_cells -of_objects $pin]
+    if {[get_property $slice ref_name] ne "alkes_slice"} {
+      continue
+    }
+    set slice_name [get_full_name $slice]
+    set pin_y [ord::dbu_to_microns [lindex [[[ord::get_db_block] findITerm $slice_name/clk] getAvgXY] 2]]
+    set y [expr {$pin_y > $mux_y ? $mux_y + 2.0 : $mux_y - 2.0}]
+    set buffer_name trunk_[string map {u_slice slice} $slice_name]
+    set buffer [insert_buffer -net [get_name $mux_net] -load_pins $pin -buffer_cell $::trunk_buffer \
+      -location [list $mux_x $y] -buffer_name $buffer_name -net_name ${buffer_name}_out]
+    place_fixed [sta::sta_to_db_inst $buffer] $mux_x $y
+    [sta::sta_to_db_inst $buffer] setPlacementStatus PLACED
+    puts [format "clock trunk: repeater %-20s at %7.2f %7.2f for %s" [get_full_name $buffer] $mux_x $y $slice_name]
+  }
+}
 
 set count [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] trunk_*]]
 puts "clock trunk: $count repeaters placed"

@@ -33,6 +33,8 @@ export CORNERS            = slow fast
 export SLOW_LIB_FILES     = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/alkes_slice_slow.lib
 export FAST_LIB_FILES     = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/alkes_slice_fast.lib
 export LAYER_PARASITICS_FILE = $(ALKES_FLOW)/layer_rc.tcl
+# layers whose mean resistance and capacitance estimate the clock's wires
+export CLOCK_RC_LAYERS   ?= M5 M6
 export ASAP7_USE_VT       = LVT RVT SLVT
 export ADDER_MAP_FILE    :=
 export SYNTH_ARGS         = -noabc
@@ -108,6 +110,10 @@ export CTS_ARGS          = -sink_clustering_enable -repair_clock_nets \
                            -macro_clustering_max_diameter 50 -macro_clustering_size 4 \
                            -distance_between_buffers 150 -sink_clustering_size 30
 export PRE_CTS_TCL       = $(ALKES_FLOW)/cts_pre.tcl
+# After the tree, the top's branches are balanced at SS into a window of the plan's
+# 80 ps of block skew that ends at the slices' latest register (flow/alkes_mms/clock_balance.tcl)
+export CTS_BALANCE_END   ?= slices
+export CTS_BALANCE_SKEW  ?= 80
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL       = $(ALKES_FLOW)/cts_post.tcl
 export TOP_SDC_FILE       = $(SDC_FILE)
@@ -119,11 +125,13 @@ export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 15
 export SKIP_REPORT_METRICS = 1
 
-# routing: the top owns M2 to M7. Its clock may use M4 as well as M5 to M7, because M6
-# is the only horizontal layer above M4 and the clock nets at the spine centre overflowed it.
+# routing: the top owns M2 to M7, and its clock M5 to M7, the layers that the tree's
+# wire estimate reads. With M4 open to it, the clock's global route read the block's
+# latest register 79 ps later than the tree's estimate (cts-10a), and 35 ps later with
+# M5 as its lowest layer (cts-10b), without overflow.
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
-export MIN_CLK_ROUTING_LAYER = M4
+export MIN_CLK_ROUTING_LAYER = M5
 export PRE_GLOBAL_ROUTE_TCL  = $(ALKES_FLOW)/route_pre.tcl
 # The top's own global route step repairs on the routed wires and passes -allow_congestion
 # to each reroute, which the stock step leaves out (GRT-0116). The overflow left after 20

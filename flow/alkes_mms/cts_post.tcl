@@ -1,12 +1,31 @@
 # Top clock tree hook
 
+# Read the constraints of a mode as sign-off reads them, with scan_mode and scan_en held.
+# OpenSTA can neither replace nor unset an input delay with a reference pin, so the
+# timer's constraints are cleared first. func is read with the flow's free test pins.
+proc read_flow_mode {mode} {
+  sta::clear_sta
+  if {[namespace exists ::clock_arrival]} {
+    set ::clock_arrival::referenced {}
+  }
+  if {$mode eq "func"} {
+    set ::env(FLOW_TEST_PINS_FREE) 1
+  } else {
+    unset -nocomplain ::env(FLOW_TEST_PINS_FREE)
+  }
+  set ::env(SIGNOFF_MODE) $mode
+  read_sdc $::env(TOP_SDC_FILE)
+  set_dont_use $::env(DONT_USE_CELLS)
+  unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+  estimate_parasitics -placement
+  puts [format "Mode %s: setup %.1f ps, hold %.1f ps" $mode [worst_slack -max] [worst_slack -min]]
+}
+
 # Read the constraints again now that the tree is built, so that port delays count from
-# the mean clock arrival at the registers.
+# the mean clock arrival at the registers
 set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC_FILE)
-estimate_parasitics -placement
+read_flow_mode func
 report_clock_skew
-report_clock_latency
 
 # Give each register that the tree builder hung on a branch net, beside the next level's
 # buffers, a buffer of its own. In route-7 one register of column bank 3 shared such a
@@ -45,7 +64,23 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 puts "clock tree: $branch_count registers on branch nets given a buffer"
+
 estimate_parasitics -placement
+
+# Balance the block's clock: the tree builder delayed the trunk above the slices and the
+# top's own branches to its latest branch on its own estimate. The trunk delay comes
+# out, and the top's branches are balanced into a window that ends at the slices'
+# latest register or at the top's latest left (flow/alkes_mms/clock_balance.tcl). A
+# late branch is never moved above the buffer that drives it: moved above the root
+# of the decision unit's word gate, eight leaf buffers loaded the clock gate and came
+# 20 to 40 ps later. The constraints are read again afterwards, which restores their
+# derates.
+# scan_mode is held at 0 meanwhile: left free, its 4 ns input delay reaches every clock
+# pin through the clock muxes as a data arrival (5,320 ps on the lookup unit's registers).
+source [file join [file dirname [info script]] clock_balance.tcl]
+set_case_analysis 0 [get_ports scan_mode]
+clock_balance::run $::env(CTS_BALANCE_END) $::env(CTS_BALANCE_SKEW) {estimate_parasitics -placement} 0
+read_flow_mode func
 
 # Return the mean late arrival at the register clock pins of a clock, slices left out.
 proc mean_register_arrival {clock_name} {
@@ -157,28 +192,8 @@ if {$test_lag < $functional_lag - 10.0} {
 # times the shift paths into the scan inputs against clk, but not the chains that start
 # on the APB root (their crossing has no hold check in func), nor the capture paths
 # between column 0's slices and the column banks, which share scan_clk0 only in test.
-# Each mode is read as sign-off reads it, with scan_mode and scan_en held. OpenSTA can
-# neither replace nor unset an input delay with a reference pin, so the timer's
-# constraints are cleared before each mode. func is read last, with the flow's free
-# test pins, and repaired again, so that its port delays count from the arrivals of
-# the finished tree.
-proc read_flow_mode {mode} {
-  sta::clear_sta
-  if {[namespace exists ::clock_arrival]} {
-    set ::clock_arrival::referenced {}
-  }
-  if {$mode eq "func"} {
-    set ::env(FLOW_TEST_PINS_FREE) 1
-  } else {
-    unset -nocomplain ::env(FLOW_TEST_PINS_FREE)
-  }
-  set ::env(SIGNOFF_MODE) $mode
-  read_sdc $::env(TOP_SDC_FILE)
-  set_dont_use $::env(DONT_USE_CELLS)
-  unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
-  estimate_parasitics -placement
-  puts [format "Mode %s: setup %.1f ps, hold %.1f ps" $mode [worst_slack -max] [worst_slack -min]]
-}
+# func is read last and repaired again, so that its port delays count from the arrivals
+# of the finished tree.
 foreach mode {shift capture} {
   read_flow_mode $mode
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN)

@@ -18,18 +18,80 @@ unset -nocomplain ::env(FLOW_TEST_PINS_FREE)
 # constraints, and an input delay with a reference pin can be neither replaced nor
 # unset (the SDC's port budgets stop on it), so the timer is cleared and the
 # parasitics are read again for every mode.
-proc read_mode {mode spef_files} {
+# Sign-off's extraction holds no wire for a net that the ECO makes, and an old wire
+# for a net whose pins it changed or moved: eco-6's repair read +11.1 ps of setup and
+# routed to -121.7 ps, eco-5's read met and routed to -1.96 ns. So every net is first
+# estimated from the placement, the extraction then replaces the estimate on the nets
+# that it holds, and the nets changed since the routed top (changed_nets) are estimated
+# again. The repairs estimate each net that they touch in turn. With estimate 0 the
+# parasitics are read alone, for an extraction of the changed top.
+proc read_mode {mode spef_files {estimate 1}} {
   sta::clear_sta
   if {[namespace exists ::clock_arrival]} {
     set ::clock_arrival::referenced {}
   }
+  if {$estimate} {
+    estimate_parasitics -placement
+  }
   dict for {corner spef} $spef_files {
     read_spef -corner $corner $spef
+  }
+  set estimated 0
+  if {$estimate && [info exists ::nets_before]} {
+    dict for {name net} [changed_nets 0] {
+      est::estimate_parasitic_net [timer_net $net]
+      incr estimated
+    }
   }
   set ::env(SIGNOFF_MODE) $mode
   read_sdc $::env(ECO_SDC)
   set_dont_use $::env(DONT_USE_CELLS)
-  puts "eco: $mode constraints loaded"
+  puts "eco: $mode constraints loaded, $estimated changed nets estimated"
+}
+
+# The timer's net of a dbNet, found by name or else through one of its pins
+proc timer_net {net} {
+  set found [sta::find_net [$net getName]]
+  if {$found eq "" || $found eq "NULL"} {
+    foreach iterm [$net getITerms] {
+      set found [get_nets -quiet -of_objects [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+      break
+    }
+  }
+  if {$found eq "" || $found eq "NULL"} {
+    error "eco: net [$net getName] not found in the timer"
+  }
+  return $found
+}
+
+# Nets whose pins changed since the routed top, or whose cells are new, moved or, with
+# resized 1, resized. Returns a dict of names and dbNets.
+proc changed_nets {resized} {
+  set block [ord::get_db_block]
+  set changed [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::cells_before $name]} {
+      lassign [dict get $::cells_before $name] master x y orient
+      if {[list $x $y $orient] eq [list {*}[$inst getLocation] [$inst getOrient]]
+          && (!$resized || $master eq [[$inst getMaster] getName])} {
+        continue
+      }
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set changed [$net getName] $net
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![$net isSpecial] && (![dict exists $::nets_before $name] || [dict get $::nets_before $name] ne [net_terms $net])} {
+      dict set changed $name $net
+    }
+  }
+  return $changed
 }
 
 # Print worst and total slack of both checks at each corner
@@ -279,7 +341,8 @@ puts "eco: $split_count clock leaf nets split, $copy_count copies of their buffe
 if {[env_var_equals ECO_CLOCK_BALANCE 1]} {
   source [file join [file dirname [info script]] clock_balance.tcl]
   read_mode func $signoff_spef
-  clock_balance::run $::env(ECO_CLOCK_GUARD)
+  clock_balance::run [expr {595.0 - $::env(ECO_CLOCK_GUARD)}] [expr {100.0 - $::env(ECO_CLOCK_GUARD)}] \
+    [list read_mode func $signoff_spef]
 }
 global_connect
 
@@ -363,26 +426,7 @@ foreach inst $locked {
 puts "eco: [llength $locked] cells held in place"
 
 # Destroy the wires of every net whose pins changed or moved
-set changed_nets [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells_before $name]
-      && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set changed_nets [$net getName] $net
-    }
-  }
-}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {![$net isSpecial] && (![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_terms $net])} {
-    dict set changed_nets $name $net
-  }
-}
+set changed_nets [changed_nets 1]
 set new_cells [expr {[llength [$block getInsts]] - [dict size $cells_before]}]
 puts "eco: $new_cells cells added, [dict size $changed_nets] nets to reroute"
 dict for {name net} $changed_nets {
@@ -451,7 +495,7 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/eco.spef
 set eco_spef [dict create slow $::env(RESULTS_DIR)/eco.spef fast $::env(RESULTS_DIR)/eco.spef]
 foreach mode {shift capture func} {
-  read_mode $mode $eco_spef
+  read_mode $mode $eco_spef 0
   report_mode routed $mode
 }
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_eco.sdc
