@@ -33,7 +33,7 @@ FLAT_INPUTS = --level $(FLAT_LEVEL) --slice-netlist $(FLAT_SLICE_NETLIST) --slic
 
 .PHONY: own-checks own-checks-selftest flat-timing clock-report slvt-share partition-shape \
 	flat-timing-selftest clock-report-selftest slvt-share-selftest partition-shape-selftest \
-	partition-shape-selftest-slice partition-shape-selftest-top
+	flat-timing-selftest-slice flat-timing-selftest-top partition-shape-selftest-slice partition-shape-selftest-top
 
 own-checks: flat-timing clock-report slvt-share partition-shape
 
@@ -72,10 +72,14 @@ own_expect_line = if grep -qF -- '$(1)' $(2); then \
 		echo "$@: FAIL, no '$(1)' in $(2)"; exit 1; \
 	fi
 
-# The slice alone, func at SS, with margins that no path meets, and then without its SPEF
+# The slice alone, func at SS, with margins that no path meets, without its SPEF, and with
+# every clock gate held closed. Then the top in shift at SS, with 500 ps of outside hold on
+# apb_prdata, which must miss against the top's own registers.
 FLAT_SELFTEST_INPUTS = --level slice --slice-netlist $(FLAT_SLICE_NETLIST) --corners SS --modes func
 
-flat-timing-selftest:
+flat-timing-selftest: flat-timing-selftest-slice $(if $(filter top,$(OWN_LEVELS)),flat-timing-selftest-top)
+
+flat-timing-selftest-slice:
 	@$(call own_expect,1,miss: setup in func at SS,$(OWN_SELFTEST)/flat_timing/margins.log, \
 		$(PYTHON) scripts/flat_timing.py $(FLAT_SELFTEST_INPUTS) --slice-spef $(FLAT_SLICE_SPEF) \
 		--sdc tests/cases/flat_timing/tight_margins.sdc --output $(OWN_SELFTEST)/flat_timing/margins)
@@ -83,6 +87,18 @@ flat-timing-selftest:
 	@$(call own_expect,2,cannot run: $(OWN_SELFTEST)/no_such.spef not found,$(OWN_SELFTEST)/flat_timing/no_spef.log, \
 		$(PYTHON) scripts/flat_timing.py $(FLAT_SELFTEST_INPUTS) --slice-spef $(OWN_SELFTEST)/no_such.spef \
 		--sdc constraints/alkes_slice.sdc --output $(OWN_SELFTEST)/flat_timing/no_spef)
+	@$(call own_expect,2,register clock pins get no clock on the edge that they capture on,$(OWN_SELFTEST)/flat_timing/closed_gates.log, \
+		$(PYTHON) scripts/flat_timing.py $(FLAT_SELFTEST_INPUTS) --slice-spef $(FLAT_SLICE_SPEF) \
+		--sdc tests/cases/flat_timing/closed_gates.sdc --output $(OWN_SELFTEST)/flat_timing/closed_gates)
+
+flat-timing-selftest-top:
+	@$(call own_expect,1,miss: hold in shift at SS,$(OWN_SELFTEST)/flat_timing/apb_output_hold.log, \
+		$(PYTHON) scripts/flat_timing.py --level top --slice-netlist $(FLAT_SLICE_NETLIST) \
+		--slice-spef $(FLAT_SLICE_SPEF) --top-netlist $(FLAT_TOP_NETLIST) --top-spef $(FLAT_TOP_SPEF) \
+		--corners SS --modes shift --jobs 1 --sdc tests/cases/flat_timing/apb_output_hold.sdc \
+		--output $(OWN_SELFTEST)/flat_timing/apb_output_hold)
+	@$(call own_expect_line,-> apb_prdata[,$(OWN_SELFTEST)/flat_timing/apb_output_hold.log)
+	@$(call own_expect_line,delays moved to,$(OWN_SELFTEST)/flat_timing/apb_output_hold.log)
 
 # The slice alone at SS, driven by the weakest inverter and with one leaf overloaded
 clock-report-selftest:

@@ -114,9 +114,15 @@ def parse_results(path):
         "total": re.compile(rf"^total (setup|hold) {number} {number} (\d+)$"),
         "worst": re.compile(rf"^worst (setup|hold) {number} (\S+) (\S+) (\S+) (\S+)$"),
         "group": re.compile(rf"^group (setup|hold) (\S+) (\S+) (?:none|{number} {number} (\d+))$"),
+        "gates": re.compile(r"^gates (\d+)$"),
+        "reference": re.compile(r"^reference (\S+) (\S+) (\S+) (\d+)$"),
+        "measured": re.compile(r"^measured (\S+) (\d+)$"),
+        "unclocked": re.compile(r"^unclocked (\d+)$"),
+        "unclocked_pin": re.compile(r"^unclocked_pin (\S+)$"),
         "done": re.compile(r"^done$"),
     }
-    results = {"unannotated": None, "unannotated_pins": [], "total": {}, "worst": {}, "group": {}}
+    results = {"unannotated": None, "unannotated_pins": [], "total": {}, "worst": {}, "group": {},
+               "gates": None, "references": [], "unclocked": None, "unclocked_pins": []}
     lines = open(path).read().splitlines()
     if not lines or lines[-1] != "done":
         raise ValueError(f"{path} ends before its last line")
@@ -139,11 +145,26 @@ def parse_results(path):
             key = (match.group(1), match.group(2), match.group(3))
             results["group"][key] = None if match.group(4) is None else (
                 float(match.group(4)), float(match.group(5)), int(match.group(6)))
+        elif kind == "gates":
+            results["gates"] = int(match.group(1))
+        elif kind == "reference":
+            results["references"].append((match.group(1), match.group(2), match.group(3),
+                                          int(match.group(4))))
+        elif kind == "measured":
+            results["references"].append((match.group(1), None, None, int(match.group(2))))
+        elif kind == "unclocked":
+            results["unclocked"] = int(match.group(1))
+        elif kind == "unclocked_pin":
+            results["unclocked_pins"].append(match.group(1))
     for check in ("setup", "hold"):
         if check not in results["total"]:
             raise ValueError(f"{path} has no {check} total")
     if results["unannotated"] is None:
         raise ValueError(f"{path} has no annotation count")
+    if results["gates"] is None:
+        raise ValueError(f"{path} has no count of clock gates")
+    if results["unclocked"] is None:
+        raise ValueError(f"{path} has no count of unclocked registers")
     return results
 
 
@@ -466,6 +487,13 @@ def main():
         if results["boundary"] > 0:
             notes.add(f"{results['boundary']} loads across a slice's edge have no wire to their driver, "
                       f"so the figures of those nets are estimates")
+        if results["unclocked"] > 0:
+            failed_to_run.append(f"{mode} at {corner}: {results['unclocked']} register clock pins get no clock "
+                                 f"on the edge that they capture on, so no path through them is timed, "
+                                 f"such as {', '.join(results['unclocked_pins'][:5])}")
+        if results["gates"] > 0:
+            notes.add(f"In {mode}, the test pin of {results['gates']} clock gates is held at 1 and is read "
+                      f"as don't-care, so that both clock edges pass the gates")
         for check in ("setup", "hold"):
             worst, total, violators = results["total"][check]
             path = results["worst"].get(check)
@@ -488,6 +516,24 @@ def main():
             worst, total, violators = figures
             lines.append(f"{mode:8} {corner:6} {check:5} {launch:10} {capture:10} {slack_text(worst)} "
                          f"{total:11.1f} {violators:8d}")
+
+    # Port budgets, by the register that each clock's port delays count from
+    if args.level == "top":
+        lines.append("")
+        lines.append("Port delays, by the register that they count from")
+        for (mode, corner), problems, results, seconds in outcomes:
+            if results is None:
+                continue
+            for clock, anchor, flat_anchor, count in results["references"]:
+                if anchor is None:
+                    lines.append(f"{mode:8} {corner:6} {clock:10} {count} delays kept as read flat, since "
+                                 f"the clock reaches no register of the top")
+                elif count == 0:
+                    lines.append(f"{mode:8} {corner:6} {clock:10} {anchor}, nearest the mean of the top's "
+                                 f"own registers, as read flat")
+                else:
+                    lines.append(f"{mode:8} {corner:6} {clock:10} {count} delays moved to {anchor}, nearest "
+                                 f"the mean of the top's own registers (flat, {flat_anchor})")
 
     # Shift hold at the fast corner, every pair of phases
     if args.level == "top" and "shift" in args.modes and "FF" in args.corners:
