@@ -186,6 +186,46 @@ only when the engine cannot take the beat at its head: the slice that holds
 that beat's block has no free staging entry, or the beat starts a block and no
 slice is free. Which slice takes which block is not visible at the ports.
 
+The engine holds a block from its first beat until the block's decision
+enters the decision queue, and holds the decision until it is taken. The
+table gives the limits on what it can hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Limit
+     - Taken when
+     - Given back when
+   * - ingress buffer
+     - 2 beats
+     - a beat is accepted
+     - the beat is sent to its slice
+   * - slice
+     - 4 blocks
+     - the first beat of a block is accepted
+     - the block's decision enters the decision queue
+   * - staging of a slice
+     - 64 beats
+     - a beat is accepted
+     - the slice has read the beat for analysis
+   * - decision queue
+     - 8 decisions, the one offered on ``out_decision`` included
+     - a decision enters the queue
+     - the decision is taken
+
+A slice is free for a new block when it holds fewer than 4 blocks, has a free
+staging entry, and has accepted the last beat of its current block. With
+``out_ready`` held at 0 from an idle engine, the engine therefore takes the
+first beats of at most 8 + 8 x 4 + 2 = 42 blocks. When every block is one beat
+long it takes exactly 42, and ``in_tready`` then stays 0 until a decision is
+taken.
+
+Each slice tags its table entries with a 12-bit block number. Once in every
+4,096 blocks that it analyses, a slice therefore clears its head and sample
+tables, and takes no group for about 270 cycles: 12 cycles for the last
+block's table accesses to finish, and 256 to clear. No count changes.
+
 With eight streams interleaved beat by beat and ``out_ready`` held at 1, the
 engine sustains at least 31 bytes per cycle at ``HASH_LANES`` = 4. With fewer
 streams, the rate is about 4 bytes per cycle for each stream that has data.

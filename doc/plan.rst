@@ -136,6 +136,90 @@ the clock gate (``alkes_clock_gate``, test enable on ``scan_en``), the test
 clock mux (``alkes_clock_mux``) and the two-flop synchronizer
 (``alkes_sync2``).
 
+Measured size of the top
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's synthesis in the make signoff run at commit 317ae17 gave 24,836
+cells of the top's own, the eight slices excluded, against the estimate of
+15,000. Its statistics give the four column banks as modules of their own and
+the rest of the top as one flat module. The table splits the flat part by
+unit, from a count over the same run's netlist. Each flip-flop is counted with
+the unit that its name gives, and each logic cell with the unit whose
+flip-flops it feeds. Logic that feeds the flip-flops of more than one unit is
+given in rows of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells (estimate)
+     - Cells (synthesis)
+     - Of which flip-flops
+   * - ingress
+     - 1,500
+     - 2,495
+     - 810
+   * - distributor, credits and binding
+     - 4,000 with the banks
+     - 660
+     - 128
+   * - distributor, four column banks
+     -
+     - 7,372
+     - 2,636
+   * - logic that feeds only the column banks
+     -
+     - 515
+     - 0
+   * - lookup
+     - 1,500
+     - 5,273
+     - 2,260
+   * - logic shared by lookup and decision
+     -
+     - 1,900
+     - 0
+   * - decision, with the decision queue and egress
+     - 5,000
+     - 5,694
+     - 1,175
+   * - APB
+     - 2,000
+     - 669
+     - 145
+   * - reset and test
+     - 500
+     - 31
+     - 11
+   * - output drivers and other shared logic
+     -
+     - 227
+     - 0
+   * - total
+     - 15,000
+     - 24,836
+     - 7,165
+
+The top is 9,836 cells over its estimate, and the difference lies in three
+places.
+
+* The column banks and the logic that feeds them take 7,887 cells, against
+  4,000 for the whole distributor. Each bank registers the 256-bit beat for
+  its two slices and the next bank, the two slices' 122-bit summaries, the
+  112-bit lookup request and the merged answer, 659 flip-flops in all.
+* The lookup unit takes 5,273 cells, against 1,500. Its descriptor queues hold
+  four blocks for each slice, the limit given in *Alkes-MMS interface*,
+  section Ingress flow control, in 2,072 flip-flops. The 1,900 cells that it
+  shares with the decision unit are mostly the eight-way choice of the
+  granted slice's descriptor, whose serial, length and flags both units
+  register.
+* The ingress takes 2,495 cells, against 1,500, since its skid and head
+  registers hold two 256-bit beats.
+
+The decision unit with its queue lies near its estimate, and the APB slave
+and the reset and test logic lie well below theirs. The RTL is not changed to
+meet the estimate, so 24,836 stands as the top's size at synthesis.
+
 Memories
 --------
 

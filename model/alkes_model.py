@@ -7,6 +7,12 @@ BEAT_BYTES = 32
 HISTORY_ROWS = 256
 LONG_DISTANCE = 4096
 
+SLICES = 8
+SLICE_BLOCKS = 4
+DECISION_QUEUE = 8
+INGRESS_BEATS = 2
+TAG_BLOCKS = 4096
+
 CRC64_POLY = 0xC96C5795D7870F42
 CRC64_MASK = 0xFFFFFFFFFFFFFFFF
 
@@ -109,9 +115,15 @@ def local_matcher(data, hashes):
     return matched, drops, skips
 
 
-def long_range_sampler(hashes):
-    """Return C of one block."""
-    tables = ({}, {})
+def long_range_sampler(hashes, tables=None):
+    """Return C of one block.
+
+    The analysis of a block always starts from empty tables. Tables passed in
+    hold the entries of an earlier block, so that a case generator can check
+    that entries left by that block would change C.
+    """
+    if tables is None:
+        tables = ({}, {})
     last_sample = None
     run = None
     covered = 0
@@ -172,6 +184,21 @@ def lookup_age(serial, stored_serial):
     return None
 
 
+def held_egress_stall(beat_counts):
+    """Index of the first block that an idle engine refuses while out_ready is 0.
+
+    Each slice holds at most SLICE_BLOCKS blocks until their decisions enter
+    the queue, the queue holds DECISION_QUEUE decisions, and the ingress holds
+    INGRESS_BEATS beats that no slice has taken yet. With one-beat blocks
+    every limit is reached, so the index is exact. Returns None when every
+    block is taken.
+    """
+    if any(beats != 1 for beats in beat_counts):
+        raise ValueError("the stall point is exact for one-beat blocks only")
+    limit = DECISION_QUEUE + SLICES * SLICE_BLOCKS + INGRESS_BEATS
+    return limit if len(beat_counts) > limit else None
+
+
 def self_test():
     assert crc64_xz(b"123456789") == 0x995DC9BBDF1939FA
     assert lookup_age(5, 3) == 2
@@ -181,6 +208,8 @@ def self_test():
     assert lookup_age(0, 1 << 23) == -(1 << 23)
     assert lookup_age(0, (1 << 23) + 1) is None
     assert lookup_age(0, MASK48) == 1
+    assert held_egress_stall([1] * 42) is None
+    assert held_egress_stall([1] * 43) == 42
 
 
 if __name__ == "__main__":

@@ -13,7 +13,8 @@ BEAT = model.BEAT_BYTES
 FULL = model.BLOCK_BEATS
 
 # Beat word, 76 hex digits: data 255:0, stream 258:256, last 259, first 260,
-# end marker 261, idle cycles before the beat 279:264, block index 303:288.
+# end marker 261, stall mark 262, idle mark 263, idle cycles before the beat
+# 279:264, reset mark 280, block index 303:288.
 # Block word, 40 hex digits: fingerprint 63:0, M 79:64, C 95:80, D 111:96,
 # S 127:112, beat count 143:128, stream 146:144, short 147, lost tlast 148.
 
@@ -47,6 +48,9 @@ class Case:
                 "first": int(k == 0),
                 "gap": 0,
                 "block": index,
+                "stall": 0,
+                "idle": 0,
+                "reset": 0,
             })
         return words
 
@@ -74,7 +78,10 @@ class Case:
                 value |= word["stream"] << 256
                 value |= word["last"] << 259
                 value |= word["first"] << 260
+                value |= word.get("stall", 0) << 262
+                value |= word.get("idle", 0) << 263
                 value |= word["gap"] << 264
+                value |= word.get("reset", 0) << 280
                 value |= word["block"] << 288
                 out.write("%076x\n" % value)
             out.write("%076x\n" % (1 << 261))
@@ -463,8 +470,150 @@ def case_apb(rng):
     return case
 
 
+def window_hash(data):
+    """Gear hash at the last byte of data, from the 32 bytes that end there."""
+    h = 0
+    for byte in data[-32:]:
+        h = (2 * h + model.GEAR[byte]) & model.MASK32
+    return h
+
+
+def quiet_extend(rng, data, count):
+    """Append random bytes at which no position is sampled."""
+    data = bytearray(data)
+    h = window_hash(data)
+    for _ in range(count):
+        while True:
+            byte = rng.getrandbits(8)
+            following = (2 * h + model.GEAR[byte]) & model.MASK32
+            if following & 0x3F:
+                break
+        data.append(byte)
+        h = following
+    return data
+
+
+GEAR_BY_LOW = {}
+for _value in range(256):
+    GEAR_BY_LOW.setdefault(model.GEAR[_value] & 0x3F, []).append(_value)
+
+
+def row_sweep_block(rng, beats, start=40, spacing=16):
+    """Quiet bytes with a sample every 16 positions, sample k in sample-table row k."""
+    data = quiet_extend(rng, b"", start - 1)
+    for row in range(256):
+        position = start + spacing * row
+        prefix = data[:position - 2]
+        while True:
+            data = quiet_extend(rng, prefix, position - 1 - len(prefix))
+            h = window_hash(data)
+
+            # choose the last two bytes so that only the second is sampled, in this row
+            choice = None
+            for first in rng.sample(range(256), 256):
+                middle = (2 * h + model.GEAR[first]) & model.MASK32
+                if not middle & 0x3F:
+                    continue
+                for second in GEAR_BY_LOW.get(-2 * middle & 0x3F, []):
+                    if ((2 * middle + model.GEAR[second]) & model.MASK32) >> 24 == row:
+                        choice = (first, second)
+                        break
+                if choice:
+                    break
+            if choice:
+                data += bytes(choice)
+                break
+    data = quiet_extend(rng, data, beats * BEAT - len(data))
+
+    # check the samples and their rows against the model's rule
+    hashes = model.rolling_hash(data)
+    sampled = [p for p, h in enumerate(hashes) if h & 0x3F == 0]
+    assert sampled == [start + spacing * row for row in range(256)]
+    assert [hashes[p] >> 24 for p in sampled] == list(range(256))
+    return bytes(data)
+
+
+def stale_cover(earlier, later):
+    """C of later if the sample tables still held the entries of earlier."""
+    tables = ({}, {})
+    model.long_range_sampler(model.rolling_hash(earlier), tables)
+    return model.long_range_sampler(model.rolling_hash(later), tables)
+
+
+def stale_pair(rng, beats):
+    """A row-sweep block and a later one that repeats it 5,000 bytes in."""
+    earlier = row_sweep_block(rng, 129)
+    later = quiet_extend(rng, b"", 5000) + earlier
+    later = bytes(quiet_extend(rng, later, beats * BEAT - len(later)))
+    fresh = model.analyse_block(later)["c"]
+    assert stale_cover(earlier, later) - fresh >= 200 * 16
+    return earlier, later
+
+
+def steer(case, rng, target, blocks):
+    """Send blocks of stream 0 to one slice, holding the other seven open.
+
+    The distributor binds a new block to the lowest-numbered free slice. From an
+    idle engine, the holders' first beats and the first target block's first
+    beat, in slice order, leave only the target slice free for stream 0 until
+    the holders' second beats close them.
+    """
+    holders = [case.block(s, random_bytes(rng, 2 * BEAT)) for s in range(1, 8)]
+    first = case.block(0, blocks[0])
+    assert len(first) > 1
+    words = [h[0] for h in holders[:target]] + first[:1] + [h[0] for h in holders[target:]] + first[1:]
+    for data in blocks[1:]:
+        words += case.block(0, data)
+    words += [h[1] for h in holders]
+    words[0]["idle"] = 1
+    case.append(words)
+    return words
+
+
+def case_wrap(rng):
+    """Block limit, stale sample rows after a reset and after a block tag wrap."""
+    case = Case("wrap")
+
+    # one-beat blocks from an idle engine while the egress is held
+    # Idle cycles between the blocks let a slice sit with one block to spare,
+    # which it must still take.
+    words = []
+    for k in range(48):
+        words += case.block(k % 8, random_bytes(rng, BEAT))
+        words[-1]["gap"] = 3
+    words[0]["idle"] = 1
+    words[model.held_egress_stall([1] * 48)]["stall"] = 1
+    case.append(words)
+
+    # After a core reset one row-sweep block opens slice 0 and the other follows
+    # a holder in slice 4. After the next reset their repeats take the same
+    # places, so each repeat carries its block's tag and would find the earlier
+    # entries in any row that the reset's sweep left.
+    pairs = [stale_pair(rng, 320) for _ in range(2)]
+    for target, pair in zip((0, 4), pairs):
+        words = steer(case, rng, target, [pair[0]])
+        if target == 0:
+            words[0]["reset"] = 1
+    for target, pair in zip((0, 4), pairs):
+        # send a block with long-range cover and another right behind it in the same slice
+        follow = periodic(rng, 4500 + 100 * target, FULL * BEAT)
+        counts = model.analyse_block(follow)
+        assert model.choose_mode(FULL * BEAT, counts["m"], counts["c"], 8, 2, 3) == 1
+        words = steer(case, rng, target, [pair[1], follow, random_bytes(rng, 8 * BEAT)])
+        if target == 0:
+            words[0]["reset"] = 1
+
+    # The row-sweep block and its repeat are 4,096 blocks apart in slice 0, so
+    # they carry the same tag, and the table clearing at the tag wrap between
+    # them must hide the first from the second.
+    earlier, later = stale_pair(rng, 320)
+    fillers = [bytes(quiet_extend(rng, b"", BEAT)) for _ in range(model.TAG_BLOCKS - 1)]
+    steer(case, rng, 0, [earlier] + fillers + [later])
+    return case
+
+
 CASES = [case_workload, case_identical, case_repeats, case_shifted,
-         case_constant, case_tlast, case_mixed, case_single, case_apb]
+         case_constant, case_tlast, case_mixed, case_single, case_apb, case_wrap]
 
 
 def main():

@@ -104,3 +104,22 @@ reason = "captured before the request toggle rises and held until the acknowledg
 scheme = "qualified"
 from = ["u_apb.response_error", "u_apb.response_data"]
 reason = "written before the acknowledge toggle changes and held until the next request, so the APB side loads them only once the synchronized acknowledge is up"
+
+# Equivalent mutants
+# The mutant check has no key for a single mutant, so these two stay in its
+# notes as survivors. Neither can make a run fail, for the reasons given.
+#
+# u_slice_7.u_fingerprint.request_key_q[21] inverted (alkes_fingerprint.sv):
+# the bank stores the key from this register, and every later lookup compares
+# the stored key with the key from the same register, so the bit is inverted
+# on both sides of each compare and no hit changes. The bank index (bits 7:0)
+# is not involved, and the clearing sweep writes a valid bit of 0 whatever the
+# key.
+#
+# u_slice_4.u_analysis.drain_count loaded with 1 instead of 0 at a tag wrap
+# (alkes_analysis.sv): the wrapping block's last table access is made on the
+# sixth clock edge after its last group is taken, and with the drain one cycle
+# shorter the first clearing write comes on the twelfth edge at the earliest,
+# so the same entries are cleared and no count changes. The pause after the wrap is one
+# cycle shorter, within the "about 270 cycles" of Alkes-MMS interface,
+# section Ingress flow control.

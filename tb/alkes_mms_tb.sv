@@ -5,7 +5,7 @@
 module alkes_mms_tb;
 
   localparam int MAX_BEATS = 16384;
-  localparam int MAX_BLOCKS = 1024;
+  localparam int MAX_BLOCKS = 8192;
   localparam int BLOCK_BEATS = 512;
   localparam longint MASK48 = 64'h0000_FFFF_FFFF_FFFF;
   localparam longint AGE_MAX = 64'sd8388607;
@@ -164,6 +164,8 @@ module alkes_mms_tb;
   longint ambiguous_total = 0;
   longint lost_total = 0;
   longint accepted_beats = 0;
+  longint started_blocks = 0;
+  longint last_accept = 0;
   longint last_progress = 0;
   longint window_start_beat = -1;
   longint window_end_beat = -1;
@@ -296,11 +298,13 @@ module alkes_mms_tb;
     stream = int'(word[258:256]);
     block = int'(word[303:288]);
     accepted_beats++;
+    last_accept = cycle;
     last_progress = cycle;
     if (accepted_beats == window_start_beat) window_start_cycle = cycle;
     if (accepted_beats == window_end_beat) window_end_cycle = cycle;
 
     if (word[260]) begin
+      started_blocks++;
       if (open_valid[stream]) fail($sformatf("stream %0d starts a block inside another", stream));
       key = (stream << 24) | int'(serial_next[23:0]);
       if (pending.exists(key)) fail($sformatf("serial %0d of stream %0d is still in flight", serial_next, stream));
@@ -914,6 +918,70 @@ module alkes_mms_tb;
     out_ready_force_low = 1'b0;
   endtask
 
+  // hold the egress from an idle engine until the ingress stops taking blocks
+  task automatic hold_until_stall(input longint start, input longint stall, input longint stop);
+    longint from_cycle;
+    longint from_blocks;
+    longint expected;
+    expected = 0;
+    for (longint i = start; i < stall; i++) expected += beat_mem[int'(i)][260];
+    out_ready_force_low = 1'b1;
+    from_cycle = cycle;
+    from_blocks = started_blocks;
+    last_accept = cycle;
+    feed_stop = stop;
+    while (cycle - last_accept < 500 && cycle - from_cycle < 20000) @(posedge clk);
+    $display("egress held %0d cycles: %0d blocks taken, limit %0d", cycle - from_cycle, started_blocks - from_blocks,
+             expected);
+    if (started_blocks - from_blocks != expected) begin
+      fail($sformatf("%0d blocks taken while the egress was held, expected %0d", started_blocks - from_blocks, expected));
+    end
+    if (in_tready !== 1'b0) fail("in_tready high with the block limit reached");
+    out_ready_force_low = 1'b0;
+  endtask
+
+  // play a case in segments, each from an idle engine
+  // A segment begins at an idle or reset mark. A reset mark resets the core
+  // first, and a stall mark in the segment is where a held egress stops it.
+  task automatic play_segments(input string name);
+    longint start;
+    longint stop;
+    longint stall;
+    string notes;
+    feed_stop = 0;
+    feed_pos = 0;
+    feed_wrap = 1'b0;
+    load_case(name);
+    start = 0;
+    while (start < beat_count) begin
+      stop = start + 1;
+      while (stop < beat_count && !beat_mem[int'(stop)][263] && !beat_mem[int'(stop)][280]) stop++;
+      stall = -1;
+      for (longint i = start; i < stop; i++) begin
+        if (beat_mem[int'(i)][262]) stall = i;
+      end
+      notes = "";
+      if (beat_mem[int'(start)][280]) notes = {notes, ", core reset first"};
+      if (stall >= 0) notes = {notes, ", egress held"};
+      $display("case %s: beats %0d to %0d%s", name, start, stop - 1, notes);
+
+      // reset the idle core
+      if (beat_mem[int'(start)][280]) begin
+        core_reset(8, 1'b0);
+        wait_core_ready();
+        core_ready = 1'b0;
+        check_reset_values();
+        core_ready = 1'b1;
+      end
+
+      if (stall >= 0) hold_until_stall(start, stall, stop);
+      feed_to(stop);
+      wait_decisions(20000);
+      check_idle();
+      start = stop;
+    end
+  endtask
+
   // short blocks of one stream pile up behind a held egress
   task automatic test_single();
     load_case("single");
@@ -930,6 +998,9 @@ module alkes_mms_tb;
     wait_decisions(20000);
     check_idle();
     if (sum_dedup < 15) fail($sformatf("only %0d dedup hits", sum_dedup));
+
+    // play the block limit, resets between repeats and a block tag wrap
+    play_segments("wrap");
   endtask
 
   task automatic test_workload();
