@@ -46,3 +46,9 @@ alkes_mms,grt-12,"global route on cts-9 (no repair; no overflow)",-90.3,,-36.0,0
 alkes_mms,route-9,"GDS (make signoff at 317ae17); on sign-off's extraction, hold -30.3 ps in func and -83.0 ps in shift and capture at FF",-106.7,-882.6,-83.0,0,0,,2026-12-25
 alkes_mms,eco-5,"timing ECO on route-9 with 50/30 ps margins and the first clock balancing (make signoff at 317ae17); sign-off FAIL (hold buffers and one split clock net without wire in the ECO's timing)",-1959.5,-201200,-797.3,,1,6070.8,2026-12-25
 alkes_mms,eco-6,"timing ECO on route-9 with eco-3's settings and slew repair with the test pins free (commit a716443); sign-off of slack, clocks, electrical, ir and routing only: ir and routing met",-121.7,-3706.3,-30.7,,0,,2026-12-25
+alkes_mms,cts-10a,"route-9's placement, a buffer per slice pin and the tree balanced after synthesis; global route with the clock on M4 to M7: block clock 497.4-641.5 ps at SS (runs/alkes_mms/clock_closure.rst)",-85.1,,-87.5,0,,,2026-12-25
+alkes_mms,cts-10b,"cts-10a's tree, clock routed on M5 to M7: block clock 491.6-597.1 ps at SS, 321.2-419.9 ps at FF",-62.7,,-33.1,0,,,2026-12-25
+alkes_mms,cts-10c,"BUFx24 node repeaters, tree roots moved next to their gates: block clock 467.9-593.5 ps at SS (skew 125.6 ps) on the global route",-68.8,,-31.7,0,,,2026-12-25
+alkes_mms,cts-10d,"clock gates at their registers' centre, roots left in place (the flow's tree from 06f520e): block clock 483.2-568.1 ps at SS, 326.3-393.6 ps at FF on the global route",-30.5,,-14.1,0,,,2026-12-25
+alkes_mms,cts-10e,"cts-10d with the tree builder's buffers 80 um apart: block clock 469.4-571.7 ps at SS (skew 102.3 ps) on the global route",-30.5,,-7.9,0,,,2026-12-25
+alkes_mms,route-10d,"cts-10d routed to GDS (no router violation); sign-off's slack, clocks and electrical only: clk port skew met, clock slew 142.1 ps at TT on 24 pins, 23 slew pins at SS (worst the word gate's enable, 545 ps); make clock-report PASS, 573.0/80.0 ps at SS and 399.9/69.8 ps at FF",-26.9,-694.5,-35.2,0,0,,2026-12-25

@@ -1,0 +1,160 @@
+Block clock at the tree (cts-10)
+================================
+
+The top's clock missed the block's limits on every routed run. On eco-6 the
+block's registers, the slices' own included, arrived 491.6 to 621.6 ps after
+``clk`` at SS (skew 130.1 ps) and 104.7 ps apart at FF, against 595 ps and
+100 ps. The cts-10 runs rebuilt the tree of route-9's placement (the same
+netlist and placement as the make signoff run at 317ae17) until the tree
+itself met the limits at the global route, before any detailed route.
+
+Every figure below is from ``make top-clock-report`` (flow/alkes_mms/clock_report.tcl),
+nominal arrivals without OCV derates, with the slices taken from their timing
+view (148.9 to 226.6 ps from the pin at SS, 96.8 to 149.7 ps at FF). It reads
+the placement's estimate after the tree and the global route's estimate after
+global route. The flat check (``make clock-report``) is the one that judges the
+final database.
+
+Causes found on route-9
+-----------------------
+
+Traced on route-9's tree at SS (placement estimate):
+
+- The tree builder's latency balancing inserted 49 delay buffers. Two of them
+  (49 ps) stood on the trunk above all four columns and five (140 ps) above the
+  top's ungated registers, because it balanced every branch to its deepest
+  gated branch. The slices' pins came at 386 ps, so their registers reached
+  633 ps.
+- Below each column mux the tree builder built two levels of BUFx24 (55 ps)
+  for the column's two slice pins.
+- Clock gates stood beside the logic of their enables, up to 129 um from the
+  registers that they clock, and drove that wire to their tree's root. The word
+  gate of the decision unit drove it in 82 ps at SS on the global route, and its
+  registers were the block's latest.
+- The tree's wires were estimated from M5 and M6, but the global router put
+  them on M4 as well. The latest register came 79 ps later on the global route
+  than on the tree's estimate.
+- The node repeaters of the trunk (BUFx12) drove both branches of a node,
+  about 190 um of wire, at 124 ps of slew.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - After the tree, SS / FF (ps)
+     - After global route, SS / FF (ps)
+     - Global route setup / hold (ps)
+   * - route-9 / eco-6
+     - before
+     - slice pins 386, registers to 609
+     - 491.6-621.6 (130.1) / 104.7 skew, routed
+     - -90.3 / -36.0
+   * - cts-10a
+     - a buffer per slice pin; balancing after the tree into an 80 ps window
+       ending at the slices' latest register
+     - 484.5-562.2 (77.7) / 69.4 skew
+     - 497.4-641.5 (144.1) / 327.3-462.9 (135.6)
+     - -85.1 / -87.5
+   * - cts-10b
+     - cts-10a's tree, clock routed on M5 to M7
+     - as cts-10a
+     - 491.6-597.1 (105.5) / 321.2-419.9 (98.7)
+     - -62.7 / -33.1
+   * - cts-10c
+     - BUFx24 node repeaters; the roots of the gates' trees moved next to
+       their gates
+     - 449.9-525.8 (75.9) / 295.0-391.9 (96.8)
+     - 467.9-593.5 (125.6) / 311.9-457.5 (145.6)
+     - -68.8 / -31.7
+   * - cts-10d
+     - roots left where the tree builder put them; clock gates moved to their
+       registers' centre before the tree
+     - 456.1-521.6 (65.6) / 296.8-354.5 (57.7)
+     - 483.2-568.1 (84.9) / 326.3-393.6 (67.3)
+     - -30.5 / -14.1
+   * - cts-10e
+     - cts-10d with the tree builder's buffers 80 um apart, not 150
+     - 455.8-526.1 (70.3) / 301.3-354.0 (52.7)
+     - 469.4-571.7 (102.3) / 313.2-396.3 (83.1)
+     - -30.5 / -7.9
+
+cts-10d is the flow's tree from commit 06f520e on. Its global route had no
+overflow. At the tree the balancing took out six of the tree builder's delay
+buffers, three of them above the slices, and added five. The slices' pins
+came at 308 to 310 ps at SS on the tree's estimate. After global route the
+block meets 595 ps and 100 ps at both corners, 27 ps inside the insertion
+limit and 15 ps inside the skew limit at SS. It misses the plan's 550 ps and
+80 ps at SS.
+
+In cts-10c the moved roots drove the wire instead of their gates, and the core
+mux's root read 280 ps of slew on the global route, since the tree builder had
+placed its first level 219 um and 50 um away. In cts-10e the shorter buffer
+distance gave more levels and 17 ps more skew at SS.
+
+Trials stopped at the tree
+--------------------------
+
+- A BUFx24 after the core mux, from which the tree builder grew the top's
+  trees: sinks up to 964.8 ps before balancing, setup -427.7 ps. Taken out.
+- The tree's wires estimated from M4 and M5: the balancing took the block to
+  549.5-639.3 ps with 521 buffers and the slices' pins to 400 ps. Stopped.
+- Sink clusters of 20, not 30: sinks up to 614.6 ps before balancing, against
+  597.3 ps. Stopped.
+
+A first balancing read every register 5,320 ps late. The flow leaves
+``scan_mode`` free, and its 4 ns input delay reached the clock pins through the
+clock muxes as a data arrival. The balancing now holds ``scan_mode`` at 0.
+A later version moved late branches above the buffer that drove them. Eight
+leaf buffers of the decision unit's word gate then loaded the gate and came
+20 to 40 ps later, so branches are never moved at the tree.
+
+Not run
+-------
+
+The ECO's own clock steps were not rerun on these trees. Its leaf splitting
+stays, since it acts only on a leaf net whose register reads over 55 ps of
+clock slew at SS on sign-off's extraction. Its balancing stays off.
+
+Routed (route-10d)
+------------------
+
+cts-10d was routed to GDS in its own build folder (no router violation) and
+judged by ``signoff run signoff/alkes_mms.toml -D top_stage=route10d --only
+slack,clocks,electrical`` and by ``make clock-report TOP_STAGE=route10d``, before
+any ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-9
+     - route-10d
+   * - block insertion / skew at SS (make clock-report)
+     - sinks 508.9-632.9 ps in the ECO balancing's own reading (eco-6: 621.6 / 130.1 ps)
+     - 573.0 / 80.0 ps
+   * - block insertion / skew at FF
+     - (eco-6: 445.0 / 104.7 ps)
+     - 399.9 / 69.8 ps
+   * - setup at SS
+     - -106.7 ps, 33 endpoints
+     - -26.9 ps, 68 endpoints
+   * - hold at FF, func / shift and capture
+     - -30.3 / -83.0 ps
+     - -33.2 / -35.2 ps
+   * - port skew of clk
+     - (eco-6: 54.4 ps)
+     - met
+   * - clock slew at TT
+     - (eco-6: 131.5 ps, 8 pins)
+     - 142.1 ps, 24 pins (column bank 3's ``dist_valid[1]``)
+   * - slew pins at SS
+     - (eco-6: 9)
+     - 23, worst the word gate's enable at 545 ps
+
+The clock gates moved to their registers' centre lengthened their enable nets,
+and the word gate's enable is the worst slew pin. The timing ECO repairs slew
+and splits the clock leaf nets that read over 55 ps at SS.
