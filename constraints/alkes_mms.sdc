@@ -174,8 +174,12 @@ if {$mode eq "func"} {
   # after two core flops, so the capturing edge comes at least two core periods after
   # request has risen. The held access therefore has 12 ns. Bound by one core period,
   # the read multiplexer into response_data and the ingress unit's serial registers
-  # missed it by up to 103.8 ps on eco-6.
-  set_max_delay 2000 -ignore_clock_latency -from [get_cells u_apb.hold_*] -to [get_clocks clk]
+  # missed it by up to 103.8 ps on eco-6. The bound is set once the tree is built: the
+  # scan swap after the floorplan creates every flop anew, which left the exception's
+  # cells empty in the floorplan's written constraints.
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_max_delay 2000 -ignore_clock_latency -from [get_cells u_apb.hold_*] -to [get_clocks clk]
+  }
 
   # resets
   set core_reset_clock clk

@@ -39,14 +39,18 @@ finish() {
 # Build both levels, each at its own pinned thread count (6 for the slice, 12 for the
 # top), so that the databases repeat the recorded runs. A level that fails to build
 # stops everything after it.
-step slice_layout make slice-eco && step slice_views make top-views || { finish; exit 1; }
+# SIGNOFF_FROM=top starts at the top's build, on the slice's results and views already
+# in the build folder and its sign-off run there; it is for a run whose top failed.
+if [ "${SIGNOFF_FROM:-slice}" != top ]; then
+  step slice_layout make slice-eco && step slice_views make top-views || { finish; exit 1; }
 
-# the slice's sign-off beside the top's build, on 3 threads (6 and 12 for the builds
-# would oversubscribe the machine's cores otherwise)
-(
-  step signoff_slice signoff run signoff/alkes_slice.toml -j 3 --record
-  step shift_ir_slice make shift-ir-slice
-) &
+  # the slice's sign-off beside the top's build, on 3 threads (6 and 12 for the builds
+  # would oversubscribe the machine's cores otherwise)
+  (
+    step signoff_slice signoff run signoff/alkes_slice.toml -j 3 --record
+    step shift_ir_slice make shift-ir-slice
+  ) &
+fi
 
 # the top, then the timing ECO on sign-off's own extraction of the routed top
 step top_layout make top-final &&
