@@ -752,11 +752,19 @@ The top's own registers are spread along the spine, from the ingress fence at
 the west edge to the egress at the east edge, and each column bank sits at its
 column. The core root's tree therefore spans the spine, and every clock gate
 on it is SLVT, since a gate's delay adds to the depth that the slices are
-balanced to. The tree is lengthened to meet the slices' registers. It is lengthened with wire as
-well as cells, because at the fast corner a cell delay shrinks to about 0.56
-of its slow value while a wire delay does not, and a tree of cells alone would
-drift about 26 ps from the slices' at FF. Insertion and skew are held at every
-corner.
+balanced to. Each clock gate is moved to the centre of the registers that it
+clocks before the tree is built, so that it does not drive a long wire to its
+own tree. Each slice clock pin gets one SLVT buffer beside its column mux, and
+the trunk's node repeaters, which drive both branches of a node, are BUFx24.
+
+The slices are the deepest branch. After the tree is built, the tree builder's
+delay buffers above the slices are taken out, and the top's branches are
+balanced at SS into a window of 80 ps that ends at the slices' latest register
+(flow/alkes_mms/clock_balance.tcl). The balancing uses cells only and is
+judged at SS. The slices' own trees are cells as well, and routed without an
+ECO (route-10d) the block measured 573.0 ps of insertion and 80.0 ps of skew
+at SS and 399.9 ps and 69.8 ps at FF. How the tree was arrived at is recorded
+in the run records (block clock at the tree).
 
 IR drop
 ~~~~~~~
