@@ -392,7 +392,10 @@ foreach mode {capture shift func capture shift func} {
   read_mode $mode $signoff_spef
   report_mode repairing $mode
   if {[worst_slack -max] < $setup_margin} {
-    log_cmd repair_timing -setup -setup_margin $setup_margin -verbose
+    # Buffers stay. Inside the open incremental global route, the removal of a buffer
+    # merges the routes of its two nets, and the router stopped there (GRT-0703) on
+    # the make signoff run at 25ff468.
+    log_cmd repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
   }
   if {[worst_slack -min] < $hold_margin} {
     # The delay cells serve hold repair only. Left free for slew repair (eco-2), they
