@@ -13,18 +13,18 @@ The behaviour at the ports, the registers and the resets is specified in
 *Alkes-MMS interface*. These notes cover what you need around the block.
 
 Every figure below names the run that made it. The runs are listed in the
-project's run table. The slice is route-6, signed off. The latest routed top
-is eco-6, the flow's timing ECO on route-9, which was judged by sign-off's
-slack, clocks, electrical, IR and routing checks only. The latest complete
-``make signoff`` run, from commit 317ae17, built route-9 and its ECO eco-5.
-The design is not signed off at the top level, so every top figure will
-change with the final run. Replace the run names with it when it lands.
+project's run table. The slice is the one built by ``make signoff`` at commit
+2aa2462, the same flow as route-6, and is signed off. The top is eco-8, the
+timing ECO of that run on its routed top (route-10). The top is not signed
+off: it misses setup at SS by 26.0 ps on 11 endpoints and clock slew at TT on
+11 register clock pins, as the release notes list.
 
 Outline and pins
 ----------------
 
-The block is 793.71 x 316.08 um (route-9 and eco-6). Coordinates below are
-from its lower left corner and come from eco-6's database. The spine, where
+The block is 793.71 x 316.08 um (route-9, route-10 and eco-8). Coordinates below
+are from its lower left corner and come from eco-6's database. Every pin of
+eco-8 stands at the same place. The spine, where
 the west and east pins sit, runs from y = 134.01 to 182.07 um.
 
 .. list-table::
@@ -147,7 +147,7 @@ Clocks
        1. Not balanced against ``clk``.
 
 The insertion of ``clk`` from its pin to the block's registers and SRAM
-clock pins, on eco-6's extraction, is given below. The mean arrival is
+clock pins, on eco-8's extraction, is given below. The mean arrival is
 sign-off's, midway between early and late. The spread and skew are those of
 ``make clock-report``, without derates. Balance the neighbours to the mean
 arrival at each corner, since the port budgets count from it.
@@ -161,26 +161,25 @@ arrival at each corner, since the port budgets count from it.
      - Skew (ps)
      - Run
    * - SS (0.63 V, 100 C)
-     - 552.4
-     - 491.6 to 621.6
-     - 130.1
-     - eco-6
+     - 526.1
+     - 484.6 to 583.2
+     - 98.6
+     - eco-8
    * - TT (0.7 V, 25 C)
-     - 442.6
+     - 414.9
      - not measured
      - not measured
-     - eco-6
+     - eco-8
    * - FF (0.77 V, 0 C)
-     - 387.1
-     - 340.2 to 445.0
-     - 104.7
-     - eco-6
+     - 358.6
+     - 330.3 to 408.3
+     - 78.1
+     - eco-8
 
 The specification allows at most 595 ps of insertion and 100 ps of skew at
-every corner. Eco-6 misses both at SS and the skew at FF, so these figures
-will change with the final run. Inside each slice, the clock pin's insertion
-is 246.4 to 247.4 ps at SS and 164.7 to 165.6 ps at FF, with 58 ps and 42 ps
-of skew (route-6, read in eco-6).
+every corner, and eco-8 meets both at SS and FF. Inside each slice, the clock
+pin's insertion is 255.5 to 258.6 ps at SS and 170.1 to 172.0 ps at FF, with
+57.9 ps and 42.3 ps of skew, the pin's driver counted (eco-8).
 
 ``clk`` must keep running while ``rst_n`` is low, and ``apb_pclk`` while
 ``apb_presetn`` is low.
@@ -261,9 +260,8 @@ Each chain's ``scan_in`` and ``scan_out`` are timed against its own test
 clock, and no chain leaves its level, so you need no lockup latch at the
 block's boundary. Chain 68 holds one lockup latch, after its 87th flop, where
 it passes from the APB root to the core root. The lengths are those of the
-chain definitions of eco-5 (``make signoff`` at 317ae17) and route-6. The
-chains of eco-6, written from its database for the hand-off, have the same
-lengths.
+chain definitions that ``make signoff`` at 2aa2462 wrote from eco-8 and its
+slice, which the scan shift simulation passed through all 73 chains.
 
 The chain definitions (``NAME_chains.txt``) give each chain as a block of
 lines between ``chain N`` and ``end``:
@@ -334,7 +332,7 @@ with the clock gates forced open, and each slice at its own shift power.
      - 575 mW
      - 12.5 mV (1.79%) at ``u_slice_4`` (494.79, 243.45)
      - 13.0 mV (1.85%) at ``u_slice_1`` (103.11, 73.02)
-     - eco-6
+     - eco-8
    * - functional peak
      - slice
      - 69.8 mW
@@ -343,10 +341,10 @@ with the clock gates forced open, and each slice at its own shift power.
      - route-6
    * - shift
      - top (block)
-     - 238 mW
+     - 237 mW
      - 5.2 mV (0.74%)
      - 5.4 mV (0.77%)
-     - eco-5
+     - eco-8
    * - shift
      - slice
      - 29.0 mW
@@ -448,7 +446,7 @@ at SS and FF, and their power is the specification's figure per access, not
 a characterized one. Every figure that rests on them is therefore an
 estimate. That covers the slice's internal timing at its SRAMs, and the clock
 insertion and skew of both levels, whose latest sink at SS is an SRAM clock
-pin (eco-6). It also covers the peak power, the current per bump and the
+pin (eco-8). It also covers the peak power, the current per bump and the
 functional IR drop of both levels, of which the SRAMs are 180 mW. The shift
 power is an estimate too, since each slice's share keeps the SRAMs'
 functional figure although their chip enables are held off in shift.

@@ -52,3 +52,6 @@ alkes_mms,cts-10c,"BUFx24 node repeaters, tree roots moved next to their gates: 
 alkes_mms,cts-10d,"clock gates at their registers' centre, roots left in place (the flow's tree from 06f520e): block clock 483.2-568.1 ps at SS, 326.3-393.6 ps at FF on the global route",-30.5,,-14.1,0,,,2026-12-25
 alkes_mms,cts-10e,"cts-10d with the tree builder's buffers 80 um apart: block clock 469.4-571.7 ps at SS (skew 102.3 ps) on the global route",-30.5,,-7.9,0,,,2026-12-25
 alkes_mms,route-10d,"cts-10d routed to GDS (no router violation); sign-off's slack, clocks and electrical only: clk port skew met, clock slew 142.1 ps at TT on 24 pins, 23 slew pins at SS (worst the word gate's enable, 545 ps); make clock-report PASS, 573.0/80.0 ps at SS and 399.9/69.8 ps at FF",-26.9,-694.5,-35.2,0,0,,2026-12-25
+alkes_mms,eco-7,"trial of the ECO that times new and changed nets on a placement estimate, on route-9 (commit 06f520e's eco.tcl): repaired to +10.8 ps of setup and +15.0 ps of hold in its own reading; stopped in detailed routing to free the cores",10.8,,15.0,,,,2026-12-25
+alkes_mms,route-10,"make signoff at 2aa2462 (top restarted there; slice from its first start at 06f520e): GDS, no router violation; global route setup -36.8 ps, hold -12.5 ps, no overflow; on sign-off's extraction before the ECO, hold -13.0 ps in func and -45.8 ps in shift and capture at FF",-18.1,-383.8,-45.8,0,0,,2026-12-25
+alkes_mms,eco-8,"timing ECO of make signoff at 2aa2462 on route-10, 711 cells added: repaired to +10.4/+15.0 ps in its own reading, routed to -26.0 ps of setup (11 endpoints) with hold met in every mode; make clock-report PASS (583.2/98.6 ps at SS, 408.3/78.1 ps at FF)",-26.0,-209.8,1.0,,0,,2026-12-25

@@ -17,66 +17,66 @@ edge.
 
 ![Routed top](runs/alkes_mms/final.png)
 
-The routed top (eco-6, `make top-picture-final`): the eight slices in two
+The routed top (eco-8, `make top-picture-final`): the eight slices in two
 rows, the spine between them with its cells (dark) and signal wires (grey on
 M2 to M4, green above), the clock muxes and trunk repeaters (red), and the M9
 straps of VDD (red) and VSS (blue) through the bump columns.
 
 ## Targets and results
 
-`make signoff` has run end to end once, from a clean checkout of commit
-317ae17 into an empty build folder, in 3 h 23 min (runs/alkes_mms/rebuild.rst,
-"make signoff from a clean checkout"). It built the slice (route-6 again,
-router counts pass for pass the same), the top (route-9) and the top's timing
-ECO (eco-5), and ran `signoff` at both levels, both shift IR configurations,
-the project's own checks and `make handoff`. The slice gave SIGNOFF PASS. The
-top gave SIGNOFF FAIL: eco-5's ECO settings (50 and 30 ps margins and the
-first clock balancing) put in 4,006 hold buffers and split a clock leaf net,
-whose wires its timing could not see, and eco-5 routed to -1.96 ns of setup.
+The figures come from `make signoff` at commit 2aa2462 (runs/alkes_mms/rebuild.rst,
+"make signoff at 2aa2462"), unless the source names another run. That run started
+from a clean checkout of commit 06f520e into an empty build folder, built and
+signed off the slice, and stopped at the top's floorplan, whose written
+constraints held an exception on cells that the scan swap makes anew. After the
+fix the top and every step after it ran again in the same build folder (`make
+signoff SIGNOFF_FROM=top`), on the slice of the first start, and a second fix
+(the ECO's setup repair keeps every buffer, commit 2aa2462) let it run to the
+end. Nothing that the slice's build reads changed between the commits. The
+slice's sign-off ran at the first start, with commit 06f520e's bench.
+runs/runs.csv lists every run, and runs/signoff.csv holds the figures that
+sign-off recorded.
 
-The flow's ECO settings then went back to eco-3's (commit a716443), and that
-ECO on route-9 (eco-6, built as ECO_VARIANT=eco6 on the route-9 database of
-the make signoff run) was judged by `signoff run signoff/alkes_mms.toml
--D top_stage=eco6 --only slack,clocks,electrical,ir,routing` and by `make
-clock-report` and `make flat-timing` with TOP_STAGE=eco6. The top's figures
-below are eco-6's where the source names it, eco-5's from the make signoff
-run otherwise. The slice's come from the make signoff run. runs/runs.csv
-lists every run; runs/signoff.csv still holds eco-3's recorded figures. The
-figures were written in the commit that this README was last changed in (see
-`git log README.md`).
-
-The design is not signed off. The slice gives SIGNOFF PASS. The top is routed
-to GDS; on eco-6 the IR drop and the router are clean, and slack, clocks and
-electrical miss; DRC and LVS each miss one item that stands as a `tool:` row,
-all listed in signoff/pending.
+The design is not signed off. The slice gives SIGNOFF PASS, and `signoff run
+--release` passes on it. The top (route-10 and its ECO, eco-8) is routed to GDS
+without a router violation and meets hold in every mode, IR, slew and
+capacitance, the block clock's insertion and skew, and every own check but
+flat timing. It misses setup by 26.0 ps at SS on 11 endpoints of the lookup
+merge, and clock slew at TT on 11 register clock pins. DRC and LVS each miss
+one item that stands as a `tool:` row. All of these are listed in
+signoff/pending.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Sustained ingress rate, 8 streams | at least 31.0 bytes per cycle | 32.00 | bench `+test=workload` |
 | Slice cells (synthesis) | about 22,000 (limit 44,000) | 22,767 | signoff size |
-| Top's own cells (synthesis) | about 15,000 (limit 30,000) | 24,836 | synthesis statistics |
+| Top's own cells (synthesis) | about 15,000 (limit 30,000) | 24,836 | synthesis statistics, doc/plan.rst |
+| Die area | at most 251,000 um2 | 250,874 um2 (793.71 x 316.08 um) | signoff goals |
 | Setup at SS, slice, routed | WNS 0 | +12.7 ps | signoff slack |
 | Hold at FF, slice, routed | WNS 0 | +4.0 ps | signoff slack |
-| Setup and hold, shift and capture, slice | WNS 0 | met at SS and FF | signoff slack |
-| Setup at SS, top, routed | WNS 0 | -121.7 ps, 51 endpoints (eco-6; open) | signoff slack |
-| Hold at FF, top, routed | WNS 0 | -30.7 ps in func, shift and capture; -21.8 ps at SS in shift and capture (eco-6; open) | signoff slack |
-| Spine overflow at global route | 0 | 0 (grt-12) | runs/alkes_mms/rebuild.rst |
-| Detailed-route violations, top | 0 | 0 (eco-6; eco-5 left 1) | signoff routing |
-| Insertion, slice clock pin | at most 350 ps | 247.6 ps at SS, 165.7 ps at FF | make clock-report |
-| Skew within a slice | at most 80 ps | 58 ps at SS, 42 ps at FF | make clock-report |
-| Insertion from `clk`, skew across the block | 595 ps, 100 ps | 621.6 ps and 130.1 ps at SS, skew 104.7 ps at FF (eco-6; open) | make clock-report |
-| Slew, capacitance | Liberty's limits | met in the slice; at the top 9 pins over the slew limit at SS (worst 532 ps), capacitance met (eco-6; open) | signoff electrical |
+| Setup and hold, shift and capture, slice | WNS 0 | met at SS, TT and FF | signoff slack |
+| Setup at SS, top, routed | WNS 0 | -26.0 ps, 11 endpoints (open) | signoff slack, make flat-timing |
+| Hold, top, every mode | WNS 0 | met: +2.4 ps in func and +1.0 ps in shift and capture at FF | signoff slack, make flat-timing |
+| Global-route overflow, top | 0 | 0 (route-10) | global route log |
+| Detailed-route violations, top | 0 | 0 (eco-8) | signoff routing |
+| Insertion, slice clock pin | at most 350 ps | at most 258.6 ps at SS, 172.0 ps at FF (the slice pin's driver counted) | make clock-report |
+| Skew within a slice | at most 80 ps | 57.9 ps at SS, 42.3 ps at FF | make clock-report |
+| Insertion from `clk`, skew across the block | 595 ps, 100 ps | 583.2 ps and 98.6 ps at SS, 408.3 ps and 78.1 ps at FF | make clock-report |
+| Clock slew at TT | at most 60 ps | slice met; top 72.8 ps on 11 pins (open) | signoff clocks |
+| Port skew at port registers | at most 50 ps | met at both levels | signoff clocks |
+| Slew, capacitance | Liberty's limits | met at both levels | signoff electrical |
 | Static IR per rail, slice, functional | 0.3% at peak | 0.262% (1.84 mV) | signoff ir |
-| Static IR per rail, slice, shift | 0.3% | 0.068% | make shift-ir-slice |
-| Static IR per rail, top, functional | 2.1% at peak | VDD 1.79%, VSS 1.85% at 576 mW (eco-5) | signoff ir |
-| Static IR per rail, top, shift | 2.1% | VDD 0.74%, VSS 0.77% at 238 mW (eco-5) | make shift-ir-top |
-| SLVT share | at most 35% of cells | 7.6% in the block (eco-5) | make slvt-share |
+| Static IR per rail, slice, shift | 0.3% | 0.068% at 29 mW | make shift-ir-slice |
+| Static IR per rail, top, functional | 2.1% at peak | VDD 1.79%, VSS 1.85% at 575 mW | signoff ir |
+| Static IR per rail, top, shift | 2.1% | 0.77% at 237 mW | make shift-ir-top |
+| SLVT share | at most 35% of cells | 7.5% in the block | make slvt-share |
 | Slice utilization | 54% planned | 51.8% | make partition-shape |
 | Lookup latency | within 8 cycles of issue | 8 cycles, asserted in every bench run | rtl/alkes_lookup.sv |
-| Mutants caught | 85% of 30, 70% of 20 in control | top 90% and 90%, slice 93% and 85% | signoff mutants |
-| Coverage, lines and branches | 90% each | top 98.95% and 98.68% | signoff coverage |
+| Mutants caught | 85% of 30, 70% of 20 in control | top 93% and 100% (eco-8 run); slice 93% and 85% (first start, 06f520e) | signoff mutants |
+| Coverage, lines and branches | 90% each | top 100% and 100%; slice 98.2% and 97.7% (first start, 06f520e) | signoff coverage |
 | Scan chains | at most 800 flops | slice 8 of at most 519, top 9 of at most 796 | runs/*/scan_chains.txt |
-| Scan shift simulation | every chain | slice 8 of 8, block 73 of 73 (eco-5) | make scan-shift |
+| Scan shift simulation | every chain | slice 8 of 8, block 73 of 73 | make scan-shift |
+| Four-state reset simulation | no control output unknown | pass | make fourstate |
 
 ## RTL freeze
 
@@ -90,71 +90,43 @@ failing test, given in its commit.
 ## What is closed and what is open
 
 Closed: the specification (doc/interface.rst), the plan with its derived sizes
-(doc/plan.rst), the review table (doc/design_review.rst), the reference model,
-the RTL of both levels, the self-checking bench with its twelve runs, mutants
-and coverage (both in CI), the four-state reset simulation, constraints for
-func, shift and capture at both levels, and the slice. The slice is built
-from a clean checkout by `make slice-eco` to GDS, and passes every check of
-`signoff run signoff/alkes_slice.toml`: function, gate simulation, equivalence,
-crossings, timing in all three modes at SS and FF, slew, clocks, power, IR,
-DRC and LVS (LVS by a metal trace, since the kit has no LVS deck). Its chain
-definitions, shift simulation, shift IR, SLVT share, clock figures, flat
-timing and shape checks are run by the project's own scripts.
+(doc/plan.rst), the review table (doc/design_review.rst), the integration notes
+(doc/integration.rst), the reference model, the RTL of both levels, the
+self-checking bench with its twelve runs, mutants and coverage (all in CI), the
+four-state reset simulation, constraints for func, shift and capture at both
+levels, and the slice, which passes every check of `signoff run
+signoff/alkes_slice.toml` and its release bars. At the top, the block clock is
+built at the tree (runs/alkes_mms/clock_closure.rst) and meets 595 ps and 100 ps
+at SS and FF, the timing ECO times its own new nets on a wire estimate and
+meets hold in every mode, and IR, slew, capacitance, routing, the chains, the
+shift simulation, shift IR and every own check but flat timing pass.
 
-The top is routed to GDS on the routed slice's views, and `make signoff`
-builds it from a clean checkout (route-9 and eco-5, commit 317ae17). On the
-make signoff run its chain definitions, shift simulation (73 chains), gate
-simulation, equivalence, RTL comparison, mutants, coverage, power, grid,
-placement, constraint checks, shift IR, SLVT share, partition shape, well
-taps, SRAM pads and the global route of the spine (no overflow) pass, and the
-IR drop (VDD 1.79%, VSS 1.85%) is met since each M7 pair is centred on the
-slices' centre lines. Open, and listed in signoff/pending with their figures
-(eco-6, the flow's present ECO settings on route-9):
+Open, with their figures in signoff/pending:
 
-* Timing: setup -121.7 ps at SS (51 endpoints, column bank 0's
-  `answer_rank` to the lookup unit's `result_age`), hold -30.7 ps at FF
-  (column bank 3's scan inputs) and -21.8 ps at SS in shift and capture
-  (`scan_in[4]` into slice 0). Route-9 read -106.7 ps and -83.0 ps before the
-  ECO. The ECO's timer reads each net that it makes without a wire, since it
-  times on sign-off's parasitics (eco-5 shows the worst of it), and the repair
-  on the global route's estimate that would mend this stopped with RSZ-0074.
-* Clock slew: 131.5 ps at TT on 8 register clock pins, at the decision unit's
-  word registers below a leaf net that the ECO split; and `clk`'s port skew
-  54.4 ps at SS on 3 of 604 port registers (limit 50 ps).
-* Slew: 9 pins at SS, worst 532 ps; capacitance met.
-* Block clock (`make clock-report`): insertion 621.6 ps and skew 130.1 ps at
-  SS, skew 104.7 ps at FF. On route-9 the tree builder put two delay buffers
-  (49 ps) on the trunk above every column. The ECO's clock balancing
-  (flow/alkes_mms/clock_balance.tcl, ECO_CLOCK_BALANCE = 1) brought route-9's
-  sinks from 508.9-632.9 ps to 494.8-586.9 ps in its own timing, but has not
-  been routed in its present form, and is off.
-* DRC marks 14,451 M4.W.3 faults (eco-5) on the lone M4 pads of the slice's
-  SRAM supply vias, and LVS 3,464 n-wells without a tap, all at one x inside
-  `u_slice_6`. Both stand as `tool:` rows. In the first, the top's run does not
-  take the empty SRAM cells as their LEF pins, as the slice's run does. In the
-  second, that slice's wells, taps and M1 in the top's GDS equal those of the
-  other slices. The project's own checks stand in: `make sram-pads` finds every
-  M4 pad over the SRAMs on a supply pin of its own net, and `make well-taps`
-  finds a tap in every n-well of the top's GDS (both on eco-5).
-* Flat timing of both levels (`make flat-timing`, eco-6) agrees with
-  sign-off on setup (-121.7 ps) and on hold at FF (-30.7 ps). In shift at SS
-  its worst hold is -34.8 ps at the `apb_prdata` outputs, where sign-off
-  reads +112.0 ps of output hold: the two disagree there by 147 ps, and the
-  cause has not been found.
-
-The ECO stage (`make top-eco`, flow/alkes_mms/eco.tcl and eco_reroute.tcl)
-rebuilds the power grid above M7, splits slow clock leaf nets, repairs slew
-with the test pins free, then setup and hold in capture, shift and func on
-sign-off's parasitics, and routes the top again from its global route. Its
-switches (flow/eco.mk) stand at eco-3's settings; the clock balancing, finer
-leaf splits (ECO_CLOCK_SPLIT_SPAN) and the repair on the global route's
-estimate (ECO_GR_REPAIR) are built but off. `make signoff` runs the ECO on
-sign-off's extraction of the routed top, and records both levels' sign-off
-figures (`--record`) since commit 5555d85. `make handoff` wrote every view of
-both levels in the make signoff run.
+* Setup at SS, -26.0 ps on 11 endpoints (sign-off and flat timing agree): the
+  lookup merge, column bank 0's `answer_rank` to the lookup unit's
+  `result_age`. Its cycle carries both the spine hop from the far column bank
+  and the four-way compare. The lookup pipeline could be rebalanced inside its
+  8 cycles; that RTL change has not been made.
+* Clock slew at TT, 72.8 ps on 11 register clock pins (limit 60 ps), worst at
+  column bank 3's `dist_valid[1]`.
+* DRC marks M4.W.3 faults on the lone M4 pads of the slice's SRAM supply vias,
+  and LVS 3,464 n-wells without a tap, all at one x inside `u_slice_6`. Both
+  stand as `tool:` rows. In the first, the top's run does not take the empty
+  SRAM cells as their LEF pins, as the slice's run does. In the second, that
+  slice's wells, taps and M1 in the top's GDS equal those of the other slices.
+  The project's own checks stand in: `make sram-pads` finds every M4 pad over
+  the SRAMs on a supply pin of its own net, and `make well-taps` finds a tap in
+  every n-well of the top's GDS (both on eco-8).
+* The top's `signoff run` in this run ended SIGNOFF FAIL (24 checks pass). Its
+  one failed item is the stale pending row of electrical: slew and
+  capacitance are met on eco-8, and the command asks for the row to go, which
+  it now has. With it gone the verdict would be SIGNOFF OPEN on the rows
+  above; that run was not repeated.
 
 `HASH_LANES` = 4 is the only value built and tested. The SRAM views are
-typical only, so every figure that rests on them is an estimate.
+typical only, so every figure that rests on them is an estimate. Release 1.0
+and its open items are described in doc/release.rst.
 
 ## Layout of the repository
 
@@ -189,10 +161,14 @@ takes about 12 minutes on 6 threads.
 
 `make signoff` rebuilds both levels to GDS from a clean checkout, runs
 `signoff` in full at both levels, the shift IR configurations and the
-project's own checks, and writes the hand-off views (`make handoff`: GDS, LEF,
-Liberty for each corner, netlist, SPEF and the SDC of each mode, under
-build/handoff). It took 3 h 23 min on this machine and runs outside CI; its
-steps' logs and results are in build/signoff_all.
+project's own checks, and then writes the hand-off views (`make handoff`, under
+build/handoff): for each level GDS, a LEF abstract, Liberty at SS, FF and TT,
+the gate netlist, SPEF at each corner, the SDC of each mode, the chain
+definitions and both IR reports, with a MANIFEST of each file's database, stage
+and checksum, held to its database by `make handoff-check`. It takes about
+3.5 hours on this machine and runs outside CI; its steps' logs and results
+are in build/signoff_all. `make signoff SIGNOFF_FROM=top` starts at the top's
+build, on the slice already in the build folder.
 
 Other targets: `make bench`, `make slice-place`, `make slice-eco`, `make chains`,
 `make top-picture-final` (the routed top's picture, TOP_STAGE's database),
