@@ -1053,7 +1053,7 @@ which merges the two nets' routes. The setup repair now keeps every buffer
      - SIGNOFF FAIL, 24 checks pass: open slack, clocks, drc and lvs; failed electrical, on its stale pending row alone (below)
      - 49 min
    * - hand-off views
-     - @HANDOFF@
+     - started at 14:56; not finished when this record was written
      -
 
 Route-10 repeated cts-10d's tree: the balancing took the sinks from 456.9-557.1
