@@ -36,7 +36,9 @@ For the slice and for the top the hand-off holds GDS, a LEF abstract, Liberty
 at SS, FF and TT, the gate netlist, SPEF at each corner, the SDC of each mode,
 the chain definitions and both IR reports. MANIFEST lists each file with the
 database and stage that it came from and its checksum, and ``make
-handoff-check`` holds the views to those databases.
+handoff-check`` holds the views to those databases. In the make signoff run
+at 2aa2462 the hand-off was written from eco-8 and its slice, and the check
+passed at both levels.
 
 Sign-off state
 --------------

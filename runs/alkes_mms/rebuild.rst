@@ -1053,8 +1053,12 @@ which merges the two nets' routes. The setup repair now keeps every buffer
      - SIGNOFF FAIL, 24 checks pass: open slack, clocks, drc and lvs; failed electrical, on its stale pending row alone (below)
      - 49 min
    * - hand-off views
-     - started at 14:56; not finished when this record was written
-     -
+     - written, make handoff-check PASS at both levels
+     - 5 min
+
+The second restart ended at 15:02 UTC, 3 h 40 min after the first start, with
+two steps failed: the top's sign-off, on its stale pending row of electrical
+(below), and flat timing, on the setup miss.
 
 Route-10 repeated cts-10d's tree: the balancing took the sinks from 456.9-557.1
 to 456.9-536.4 ps at SS on the tree's estimate, and the global route had no

@@ -51,7 +51,7 @@ signoff/pending.
 | Sustained ingress rate, 8 streams | at least 31.0 bytes per cycle | 32.00 | bench `+test=workload` |
 | Slice cells (synthesis) | about 22,000 (limit 44,000) | 22,767 | signoff size |
 | Top's own cells (synthesis) | about 15,000 (limit 30,000) | 24,836 | synthesis statistics, doc/plan.rst |
-| Die area | at most 251,000 um2 | 250,874 um2 (793.71 x 316.08 um) | signoff goals |
+| Die area | at most 251,000 um2 | 250,876 um2 (793.71 x 316.08 um) | signoff goals |
 | Setup at SS, slice, routed | WNS 0 | +12.7 ps | signoff slack |
 | Hold at FF, slice, routed | WNS 0 | +4.0 ps | signoff slack |
 | Setup and hold, shift and capture, slice | WNS 0 | met at SS, TT and FF | signoff slack |
