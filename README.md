@@ -38,7 +38,8 @@ runs/runs.csv lists every run, and runs/signoff.csv holds the figures that
 sign-off recorded.
 
 The design is not signed off. The slice gives SIGNOFF PASS, and `signoff run
---release` passes on it. The top (route-10 and its ECO, eco-8) is routed to GDS
+--release` passes on it. The top's release run had not finished when this was
+written (doc/release.rst). The top (route-10 and its ECO, eco-8) is routed to GDS
 without a router violation and meets hold in every mode, IR, slew and
 capacitance, the block clock's insertion and skew, and every own check but
 flat timing. It misses setup by 26.0 ps at SS on 11 endpoints of the lookup
