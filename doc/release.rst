@@ -57,7 +57,7 @@ Sign-off state
    * - ``alkes_mms``
      - eco-8, the timing ECO on route-10
      - SIGNOFF FAIL, 24 checks pass; open slack, clocks, drc and lvs; failed electrical on its stale pending row alone, now removed
-     - started on eco-8 at 14:38 and not finished at 15:25, when its mutants and drc were still running: slack, clocks, lvs and electrical (its stale pending row) failed, and 20 checks had passed
+     - started on eco-8 at 14:38 and not finished at 15:25, when its mutants and drc were still running: slack, clocks, lvs and electrical (its stale pending row) failed, and 21 checks had passed
 
 The slice's runs read commit 06f520e's configuration, the top's 2aa2462's.
 The project's own checks on the final databases: scan shift simulation through
