@@ -26,6 +26,9 @@ ECO_CLOCK_SPLIT_SPAN ?= 0
 ECO_CLOCK_SPLIT_LIMIT ?= 55
 # The split itself is off (flow/alkes_mms/eco.tcl gives the reason, eco-11 against eco-12a)
 ECO_CLOCK_SPLIT ?= 0
+# Slew margin in percent of the ECO's repair of slew and capacitance on sign-off's
+# parasitics (flow/alkes_mms/eco.tcl); the flow's own repairs use 20
+ECO_SLEW_MARGIN ?= 30
 # Slew and capacitance repaired again on the global route's estimate before routing;
 # off, since it stopped with RSZ-0074 on route-9
 ECO_GR_REPAIR ?= 0
@@ -40,7 +43,7 @@ top-eco:
 	$(ECO_MAKE) ECO_INPUT_DB=$(ECO_INPUT_DB) ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_FULL_ROUTE=$(ECO_FULL_ROUTE) \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  ECO_CLOCK_BALANCE=$(ECO_CLOCK_BALANCE) ECO_CLOCK_GUARD=$(ECO_CLOCK_GUARD) \
-	  ECO_CLOCK_SPLIT_SPAN=$(ECO_CLOCK_SPLIT_SPAN) ECO_CLOCK_SPLIT_LIMIT=$(ECO_CLOCK_SPLIT_LIMIT) ECO_CLOCK_SPLIT=$(ECO_CLOCK_SPLIT) ECO_GR_REPAIR=$(ECO_GR_REPAIR) \
+	  ECO_CLOCK_SPLIT_SPAN=$(ECO_CLOCK_SPLIT_SPAN) ECO_CLOCK_SPLIT_LIMIT=$(ECO_CLOCK_SPLIT_LIMIT) ECO_CLOCK_SPLIT=$(ECO_CLOCK_SPLIT) ECO_GR_REPAIR=$(ECO_GR_REPAIR) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
 	  ECO_SDC=$(CURDIR)/constraints/alkes_mms.sdc \
 	  run RUN_SCRIPT=$(CURDIR)/flow/alkes_mms/eco.tcl RUN_LOG_NAME_STEM=6_eco
 	$(MAKE) top-eco-reroute

@@ -95,3 +95,135 @@ proc place_clock_leaves {reach} {
   }
   return $moved
 }
+
+# Return the leaf nets of the tree: nets of the clock whose driver is a buffer and whose
+# loads are, besides the tree builder's load cells, either registers alone or clock
+# gates alone. Returns a dict from net to {driver sinks kind}, kind being "registers"
+# or "gates".
+proc clock_leaf_nets {} {
+  set leaves [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set registers {}
+    set gates {}
+    set others 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$iterm isOutputSignal]} {
+        set driver $inst
+      } elseif {[string match ICG* [$master getName]]} {
+        lappend gates $iterm
+      } elseif {[$master isSequential] && ![$master isBlock]} {
+        lappend registers $iterm
+      } elseif {![string match clkload* [$inst getName]]} {
+        incr others
+      }
+    }
+    if {$driver eq "" || $others > 0 || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    if {[llength $registers] > 0 && [llength $gates] == 0} {
+      dict set leaves $net [list $driver $registers registers]
+    } elseif {[llength $gates] > 0 && [llength $registers] == 0} {
+      dict set leaves $net [list $driver $gates gates]
+    }
+  }
+  return $leaves
+}
+
+# Return the tree that a leaf buffer belongs to: up through buffers to the first cell
+# that is not one (a clock gate, a clock mux) or to a port, together with the top buffer
+# below it. The core mux drives two trees, one for the registers and one for the clock
+# gates, which the tree builder balanced apart: a register stays in its own.
+proc clock_leaf_root {driver} {
+  set inst $driver
+  while {1} {
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return "[$inst getName]/A"
+    }
+    set net [$input getNet]
+    set above ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set above [$iterm getInst]
+      }
+    }
+    if {$above eq ""} {
+      set bterms [$net getBTerms]
+      if {[llength $bterms] > 0} {
+        return "port [[lindex $bterms 0] getName] [$inst getName]"
+      }
+      return "net [$net getName] [$inst getName]"
+    }
+    if {![string match BUF* [[$above getMaster] getName]]} {
+      return "[$above getName] [$inst getName]"
+    }
+    set inst $above
+  }
+}
+
+# Hang each register or clock gate that lies more than reach um (x plus y) from its leaf
+# buffer on the nearest leaf buffer of the same tree (clock_leaf_root) and of the same
+# kind of sink (one of kinds: registers, gates) that lies within reach and drives fewer
+# than max_fanout sinks. Leaf buffers are placed first, so that distances count from
+# where the buffers will stand. Returns the number of sinks moved.
+proc rehang_far_sinks {reach max_fanout kinds} {
+  set reach_dbu [ord::microns_to_dbu $reach]
+  set leaves [clock_leaf_nets]
+  set roots [dict create]
+  set counts [dict create]
+  dict for {net entry} $leaves {
+    lassign $entry driver registers kind
+    if {[lsearch -exact $kinds $kind] < 0} {
+      continue
+    }
+    dict lappend roots "[clock_leaf_root $driver] $kind" $net
+    dict set counts $net [llength $registers]
+  }
+  set moved 0
+  dict for {root nets} $roots {
+    foreach net $nets {
+      lassign [dict get $leaves $net] driver registers kind
+      lassign [$driver getLocation] driver_x driver_y
+      foreach iterm $registers {
+        lassign [[$iterm getInst] getLocation] x y
+        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        if {$distance <= $reach_dbu} {
+          continue
+        }
+        set best ""
+        set best_distance $reach_dbu
+        foreach other $nets {
+          if {$other eq $net || [dict get $counts $other] >= $max_fanout} {
+            continue
+          }
+          lassign [[lindex [dict get $leaves $other] 0] getLocation] other_x other_y
+          set other_distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+          if {$other_distance <= $best_distance} {
+            set best $other
+            set best_distance $other_distance
+          }
+        }
+        if {$best eq ""} {
+          puts [format "clock tree: %s lies %.1f um from its leaf buffer on %s, with no leaf of %s within %.1f um" \
+            [[$iterm getInst] getName] [ord::dbu_to_microns $distance] [$net getName] $root $reach]
+          continue
+        }
+        $iterm disconnect
+        $iterm connect $best
+        dict incr counts $best
+        dict incr counts $net -1
+        incr moved
+        puts [format "clock tree: %s moved from %s (%.1f um) to %s (%.1f um)" \
+          [[$iterm getInst] getName] [$net getName] [ord::dbu_to_microns $distance] \
+          [$best getName] [ord::dbu_to_microns $best_distance]]
+      }
+    }
+  }
+  return $moved
+}

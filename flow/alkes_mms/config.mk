@@ -118,6 +118,11 @@ export PRE_CTS_TCL       = $(ALKES_FLOW)/cts_pre.tcl
 # leaf buffers farther than this (um, x plus y) from a register are brought to the
 # centre of their registers (flow/alkes_mms/cts_post.tcl)
 export CTS_LEAF_REACH    ?= 45
+# and a register beyond that reach of its leaf buffer is hung on the nearest leaf buffer of
+# the same tree within it that drives fewer registers than this; clock gates
+# ("gates") stay where the tree builder hung them (flow/alkes_mms/cts_post.tcl)
+export CTS_LEAF_FANOUT   ?= 24
+export CTS_REHANG_KINDS  ?= registers
 # After the tree, the top's branches are balanced at SS into a window of the plan's
 # 80 ps of block skew that ends at the slices' latest register (flow/alkes_mms/clock_balance.tcl)
 export CTS_BALANCE_END   ?= slices

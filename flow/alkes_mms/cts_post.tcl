@@ -58,6 +58,23 @@ source [file join [file dirname [info script]] clock_leaves.tcl]
 set leaf_count [place_clock_leaves $::env(CTS_LEAF_REACH)]
 puts "clock tree: $leaf_count leaf buffers brought to their registers"
 
+# Hang a register that still lies beyond that reach of its leaf buffer on the nearest
+# leaf buffer of the same tree that lies within it. The tree
+# builder hung u_distributor.receiving[4] on a leaf of column bank 0 whose other 17
+# registers lie 84 um east of it; on route-12 and eco-12a it read 72 ps of clock slew at
+# SS (69.1 ps at TT, against 60 ps), and three registers of another leaf, 64 um from
+# their buffer, read 64 ps at SS once the ECO had routed again. Moving a register to a
+# leaf buffer below the same gate, mux or port leaves the logic as it was.
+# CTS_REHANG_KINDS can add the clock gates, which stand 64 to 139 um from their leaf
+# buffers (up to 86.9 ps of slew at SS on their clock pins, which sign-off's clock
+# slew does not count); moved so on grt-13b, they made the decision unit's held branch
+# 33 ps later than the window at global route and the balancing added 670 buffers,
+# against 42 with registers alone (grt-13c).
+set rehung_count [rehang_far_sinks $::env(CTS_LEAF_REACH) $::env(CTS_LEAF_FANOUT) $::env(CTS_REHANG_KINDS)]
+puts "clock tree: $rehung_count sinks hung on a nearer leaf buffer"
+set leaf_count [place_clock_leaves $::env(CTS_LEAF_REACH)]
+puts "clock tree: $leaf_count more leaf buffers brought to their registers"
+
 estimate_parasitics -placement
 
 # Balance the block's clock: the tree builder delayed the trunk above the slices and the

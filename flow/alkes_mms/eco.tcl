@@ -201,9 +201,16 @@ log_cmd global_route -start_incremental
 # scan_en by case analysis, and eco-3 left 24 scan-enable pins of column bank 3 at 320
 # to 334 ps of slew (limit 320 ps), so the repair reads the constraints with the test
 # pins free, as the flow's own repairs do.
+# The repair reads the slew limit with ECO_SLEW_MARGIN percent to spare, in place of
+# the flow's SLEW_MARGIN (20): the ECO routes every signal net again (ECO_FULL_ROUTE), and on
+# eco-12a an INVx1 that drove head_data[211] over 84 um read 253 ps of slew on route-12
+# (inside the flow's 20%) and 350.6 ps once routed again.
 set ::env(FLOW_TEST_PINS_FREE) 1
 read_mode func $signoff_spef
+set flow_slew_margin $::env(SLEW_MARGIN)
+set ::env(SLEW_MARGIN) $::env(ECO_SLEW_MARGIN)
 log_cmd repair_design_helper
+set ::env(SLEW_MARGIN) $flow_slew_margin
 unset ::env(FLOW_TEST_PINS_FREE)
 read_mode func $signoff_spef
 report_mode repaired_drv func
