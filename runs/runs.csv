@@ -72,3 +72,8 @@ alkes_mms,route-12,"make signoff at a302bf1 (clean checkout, empty build folder)
 alkes_mms,eco-11,"timing ECO of make signoff at a302bf1 on route-12: 7 leaf nets split, 1,062 cells added, repaired to +10.6/+15.0 ps in its own reading, every net routed again; sign-off: setup -28.4 ps (11 endpoints), hold -32.7 ps at FF (218), output hold -12.6 ps in shift and capture, port skew of clk 53.1 ps at SS, 3 slew pins; clock report: insertion 629.4 ps and skew 163.2 ps at SS, 145.8 ps at FF, the splits' copies having delayed the decision unit's held gate by 38 ps; SIGNOFF FAIL (24 pass)",-28.4,-132.2,-32.7,,0,5725.7,2026-12-26
 alkes_mms,eco-12a,"timing ECO on route-12 (make signoff at a302bf1) without leaf splits (ECO_CLOCK_SPLIT_LIMIT=1000, commit f1607d5, 4 threads): 658 cells added, every net routed again, no router marker; sign-off (parasitics, slack, clocks, electrical only): setup and hold met in every mode, port skew met, clock slew 69.1 ps at TT on 4 pins (u_distributor.receiving[4]), 2 slew pins at SS (place22434/A 350.6 ps); clock report: insertion 571.6 ps and skew 109.5 ps at SS, 411.2 ps and 98.8 ps at FF; kept as the ECO's default (no split)",,,,,0,,2026-12-26
 alkes_mms,eco-12b,"as eco-12a with leaf nets split above 61 ps at SS (4 split): held gate still delayed; setup -25.2 ps, hold -32.6 ps at FF (286 endpoints), port skew 58.0 ps at SS; clock report insertion 626.9 ps and skew 158.7 ps at SS; discarded",-25.2,,-32.6,,0,,2026-12-26
+alkes_mms,grt-13a,"tree and global route of commit 2131068's flow in development on route-12's placement (8 threads): 13 registers and 2 clock gates moved to a nearer leaf buffer, balancing window on the global route narrowed to 60 ps; the held_clk branches 33 ps beyond the window, 980 buffers added; top clock report at global route: insertion 634.7 ps, skew 165.4 ps at SS (nominal 92.4 ps); discarded",-41.0,,-54.0,0,,,2026-12-26
+alkes_mms,grt-13b,"as grt-13a with the window at 80 ps: 670 buffers added; insertion 610.8 ps, skew 149.2 ps at SS (nominal 81.9 ps), FF nominal 58.4 ps; discarded (clock gates not moved since)",-8.4,,-24.5,0,,,2026-12-26
+alkes_mms,grt-13c,"registers alone moved (13), clock gates left, window 80 ps (4 threads): 42 buffers added; insertion 585.8 ps, skew 146.1 ps at SS (nominal 76.3 ps), 412.7 and 117.3 ps at FF (nominal 69.1 ps); kept as the flow's setting (commit 2131068)",-8.1,,-7.2,0,,,2026-12-26
+alkes_mms,grt-13d,"as grt-13c, registers moved only to leaf buffers within 22.5 um (11): 83 buffers added; insertion 604.2 ps, skew 155.3 ps at SS (nominal 84.0 ps), FF nominal 77.4 ps; discarded",-12.3,,-11.9,0,,,2026-12-26
+alkes_mms,eco-12c,"timing ECO on route-12 (make signoff at a302bf1) with commit 2131068's ECO (slew repaired with a 30% margin, no leaf splits; 6 threads): 301 slew misses found against 91 at 20%, 908 cells added, every net routed again; sign-off (parasitics, slack, clocks, electrical only): setup +5.6 ps at SS, hold +10.3 ps at FF, every mode met; slew and capacitance met on every pin; clock slew 66.5 ps at TT on 4 pins (route-12's tree, u_distributor.receiving[4]); port skew met; no router marker",5.6,,10.3,,0,,2026-12-26

@@ -322,3 +322,94 @@ root buffer (each then came later, as on route-9), took the root out, and
 delayed the rest of the block to them with 591 buffers: 533.7-625.6 ps, above
 the 595 ps insertion limit. It was stopped before routing, and the step stays
 off (flow/eco.mk).
+
+Registers far from their leaf buffer (grt-13)
+=============================================
+
+On route-12 and eco-12a four register clock pins read more than 60 ps of clock
+slew at TT (sign-off's clocks check on eco-12a, worst 69.1 ps). Read at SS on
+route-12's and eco-12a's own parasitics (a script in the scratch folder, not
+committed), every one of them lies far from its leaf buffer:
+``u_distributor.receiving[4]`` at x = 25.8 um on ``clknet_leaf_3_core_clk_regs``,
+whose other 17 registers and buffer stand near x = 110 um (84 um away, 72.1 ps
+at SS on route-12, 72.4 ps on eco-12a), and ``u_decision.partial[75]``,
+``u_reset_test.settle_count[1]`` and ``[2]`` on ``clknet_leaf_48_core_clk_regs``,
+63 to 65 um from their buffer (58.7 to 58.9 ps on route-12, 63.9 to 64.2 ps on
+eco-12a, whose ECO routes every net again). The tree's database
+(``4_cts.odb``) already held them there (70.9 ps at SS for
+``receiving[4]`` on the placement's estimate). Moving the leaf buffer to the
+centre of its registers (``CTS_LEAF_REACH``) cannot help a lone register on the
+far side.
+
+The tree hook now hangs a register that lies beyond ``CTS_LEAF_REACH`` (45 um,
+x plus y) of its leaf buffer on the nearest leaf buffer of the same tree (below
+the same clock gate, mux or port, and under the same top buffer, since the core
+mux drives one tree for the registers and one for the clock gates) that lies
+within that reach and drives fewer than 24 registers
+(flow/alkes_mms/clock_leaves.tcl, ``rehang_far_sinks``). The logic is
+unchanged. The runs below start from route-12's placement (make signoff at
+a302bf1), build the tree and route globally at 8 threads (4 for grt-13c), and
+are judged with ``make top-clock-report`` on the global route: derated
+insertion and skew as that report gives them, and the nominal arrivals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - tree
+     - balancing on the global route
+     - SS: insertion, skew; nominal
+     - FF: insertion, skew; nominal
+   * - grt-12b (reference, route-12's flow)
+     - no sink moved
+     - 80 buffers, window 80 ps
+     - 599.7, 150.1 ps; 82.4 ps
+     - 423.4, 120.9 ps; 71.7 ps
+   * - grt-13a
+     - 13 registers and 2 clock gates moved
+     - 980 buffers, window 60 ps
+     - 634.7, 165.4 ps; 92.4 ps
+     - 440.6, 121.1 ps; 71.8 ps
+   * - grt-13b
+     - as grt-13a
+     - 670 buffers, window 80 ps
+     - 610.8, 149.2 ps; 81.9 ps
+     - 424.6, 109.9 ps; 58.4 ps
+   * - grt-13c
+     - 13 registers moved, clock gates left
+     - 42 buffers, window 80 ps
+     - 585.8, 146.1 ps; 76.3 ps
+     - 412.7, 117.3 ps; 69.1 ps
+   * - grt-13d
+     - as grt-13c, only to leaf buffers within 22.5 um (11 moved)
+     - 83 buffers, window 80 ps
+     - 604.2, 155.3 ps; 84.0 ps
+     - 428.7, 127.4 ps; 77.4 ps
+
+grt-13a narrowed the balancing window on the global route to 60 ps, by the
+13 to 21 ps that the routed wires had moved the west units on route-12. The
+decision unit's ``held_clk`` branches then stood at 589.3 ps, 33 ps after the
+window's end, with no buffer above them to take out; the window follows the
+latest sink left, so every earlier sink was delayed to it, one buffer a round,
+and the sinks ended at 504.8 to 592.1 ps. With the clock gates moved as well
+(grt-13a, grt-13b) the held branches came 17 ps later on the global route than
+on grt-12b; the held gate itself was not moved, and why its branches came later
+was not traced. With the clock gates left where the tree builder hung them
+(grt-13c) the held branches
+stood at 556.4 ps on the global route, 10 ps beyond the window, and the
+balancing added 42 buffers. grt-13d differs from grt-13c only in the two
+lookup registers that it did not move; its figures differ by 5 to 8 ps either
+way, about what the tree and the balance vary by between such runs, so neither
+the narrower reach nor the moved registers account for it. The flow keeps
+grt-13c's setting (registers within the full reach, clock gates left, window
+80 ps). On grt-13c's and grt-13d's global routes no register that was moved
+reads over 55 ps of clock slew at SS; the slowest register clock pins are
+``u_lookup.request_serial[43]`` and ``[32]`` (67.8 and 63.1 ps at SS on
+grt-13d's estimate, 60.5 and 55.6 ps on route-12's extraction), on a leaf of
+the lookup unit's request gate that no run changed.
+
+The block's skew at SS stays the open item: on every run above the latest
+sinks are the decision unit's ``held_clk`` branches, under a clock gate whose
+own clock arrives through four levels of the clock gates' tree and a
+max-length repeater, and the balancing can only delay the rest of the block to
+them. The make signoff run at commit 2131068 carries grt-13c's setting.
