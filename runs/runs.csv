@@ -77,3 +77,4 @@ alkes_mms,grt-13b,"as grt-13a with the window at 80 ps: 670 buffers added; inser
 alkes_mms,grt-13c,"registers alone moved (13), clock gates left, window 80 ps (4 threads): 42 buffers added; insertion 585.8 ps, skew 146.1 ps at SS (nominal 76.3 ps), 412.7 and 117.3 ps at FF (nominal 69.1 ps); kept as the flow's setting (commit 2131068)",-8.1,,-7.2,0,,,2026-12-26
 alkes_mms,grt-13d,"as grt-13c, registers moved only to leaf buffers within 22.5 um (11): 83 buffers added; insertion 604.2 ps, skew 155.3 ps at SS (nominal 84.0 ps), FF nominal 77.4 ps; discarded",-12.3,,-11.9,0,,,2026-12-26
 alkes_mms,eco-12c,"timing ECO on route-12 (make signoff at a302bf1) with commit 2131068's ECO (slew repaired with a 30% margin, no leaf splits; 6 threads): 301 slew misses found against 91 at 20%, 908 cells added, every net routed again; sign-off (parasitics, slack, clocks, electrical only): setup +5.6 ps at SS, hold +10.3 ps at FF, every mode met; slew and capacitance met on every pin; clock slew 66.5 ps at TT on 4 pins (route-12's tree, u_distributor.receiving[4]); port skew met; no router marker",5.6,,10.3,,0,,2026-12-26
+alkes_mms,grt-13e,"global route of grt-13c's tree again (4 threads) with a trial step in the balancing on the global route (not committed): a late branch below a clock gate moves the gate's clock input above the repeater that drives it; the decision unit's held gate moved above its max-length repeater (its latest leaf 548.6 to 511.0 ps), 0 buffers added; after the second global route insertion 585.0 ps, skew 152.2 ps at SS (nominal 84.0 ps), 408.1 and 114.7 ps at FF (nominal 66.7 ps); not kept",-21.6,,-7.5,0,,,2026-12-26

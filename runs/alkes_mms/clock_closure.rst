@@ -412,4 +412,16 @@ The block's skew at SS stays the open item: on every run above the latest
 sinks are the decision unit's ``held_clk`` branches, under a clock gate whose
 own clock arrives through four levels of the clock gates' tree and a
 max-length repeater, and the balancing can only delay the rest of the block to
-them. The make signoff run at commit 2131068 carries grt-13c's setting.
+them. grt-13e tried that branch's cause on grt-13c's tree: a trial step of the
+balancing on the global route (kept out of the flow) moved a clock gate whose
+branch stays late above the repeater that drives its clock input. The held
+gate moved above its max-length repeater, and its latest leaf came 37.6 ps
+earlier (548.6 to 511.0 ps on the balancing's reading), so that the balancing
+ended at 464.8 to 546.0 ps with no buffer added: the slices' own spread, from
+the earliest to the latest slice register (149 to 227 ps below their clock
+pins in the slice view), spans that window by itself. After the second global
+route the top's clock report read 84.0 ps of nominal skew at SS (grt-13c:
+76.3 ps) and 66.7 ps at FF (69.1 ps), the latest sink now a register of column
+bank 0 and the earliest one of the decision unit. The step moved the latest
+branch but not the block's skew, and is not in the flow. The make signoff run
+at commit b1f48d0 carries grt-13c's setting.
