@@ -14,18 +14,17 @@ The behaviour at the ports, the registers and the resets is specified in
 
 Every figure below names the run that made it. The runs are listed in the
 project's run table. The slice is the one built by ``make signoff`` at commit
-6d72d0b, the same flow as route-6, and is signed off. The top is eco-9, the
-timing ECO of that run on its routed top (route-11). The top is not signed
-off: it misses setup at SS by 3.9 ps on one endpoint, flat timing finds a
-75.3 ps setup miss on the lookup broadcast into slice 6, its skew at SS is
-111.9 ps, and with the slice Liberty's 80 ps limit on the edge at its data
-inputs, 2,818 slice input pins are over that limit. The README lists what is
-open. Release 1.0 was eco-8, as the release notes give.
+b1f48d0, the same flow as route-6, and is signed off. The top is eco-13, the
+timing ECO of that run on its routed top (route-13). The top is not signed
+off: it misses setup at SS by 3.9 ps on one endpoint inside the lookup unit,
+its router left 21 violations (20 at ``in_tdata`` pins on the west edge, one
+short to VDD), and its skew at SS is 109.3 ps. The README lists what is open.
+Release 1.0 was eco-8, as the release notes give.
 
 Outline and pins
 ----------------
 
-The block is 793.71 x 316.08 um (route-9 to route-11, eco-8 and eco-9). Coordinates
+The block is 793.71 x 316.08 um (route-9 to route-13, eco-8 to eco-13). Coordinates
 below are from its lower left corner and come from eco-6's database. The pins
 are placed by the same script in every later run. The spine, where
 the west and east pins sit, runs from y = 134.01 to 182.07 um.
@@ -150,40 +149,37 @@ Clocks
        1. Not balanced against ``clk``.
 
 The insertion of ``clk`` from its pin to the block's registers and SRAM
-clock pins, on eco-9's extraction, is given below. The mean arrival is
-sign-off's, midway between early and late. The spread and skew are those of
-``make clock-report``, without derates. Balance the neighbours to the mean
-arrival at each corner, since the port budgets count from it.
+clock pins, on eco-13's extraction, is given below, without derates, as
+``make clock-report`` gives it. Balance the neighbours to the mean arrival at
+each corner, since the port budgets count from it: the SDC of each mode in
+the hand-off names it as the reference. It was not read out into these notes
+for eco-13; eco-9's was 531.6 ps at SS, 421.8 ps at TT and 365.8 ps at FF.
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - Mean arrival (ps)
      - Earliest to latest (ps)
      - Skew (ps)
      - Run
    * - SS (0.63 V, 100 C)
-     - 531.6
-     - 473.7 to 585.6
-     - 111.9
-     - eco-9
+     - 482.6 to 591.9
+     - 109.3
+     - eco-13
    * - TT (0.7 V, 25 C)
-     - 421.8
      - not measured
      - not measured
-     - eco-9
+     - eco-13
    * - FF (0.77 V, 0 C)
-     - 365.8
-     - 319.1 to 413.2
-     - 94.1
-     - eco-9
+     - 324.5 to 419.8
+     - 95.3
+     - eco-13
 
 The specification allows at most 595 ps of insertion and 100 ps of skew at
-every corner. eco-9 meets both at FF and the insertion at SS, and misses the
-skew at SS by 11.9 ps. Inside each slice, the clock pin's insertion is 255.1
-to 257.2 ps at SS and 169.7 to 171.1 ps at FF, with 57.9 ps and 42.3 ps of
-skew, the pin's driver counted (eco-9).
+every corner. eco-13 meets both at FF and the insertion at SS, and misses the
+skew at SS by 9.3 ps. Inside each slice, the clock pin's insertion is 254.9
+to 258.1 ps at SS and 169.5 to 171.8 ps at FF, with 57.9 ps and 42.3 ps of
+skew, the pin's driver counted (eco-13).
 
 ``clk`` must keep running while ``rst_n`` is low, and ``apb_pclk`` while
 ``apb_presetn`` is low.
@@ -264,7 +260,7 @@ Each chain's ``scan_in`` and ``scan_out`` are timed against its own test
 clock, and no chain leaves its level, so you need no lockup latch at the
 block's boundary. Chain 68 holds one lockup latch, after its 87th flop, where
 it passes from the APB root to the core root. The lengths are those of the
-chain definitions that ``make signoff`` at 6d72d0b wrote from eco-9 and its
+chain definitions that ``make signoff`` at b1f48d0 wrote from eco-13 and its
 slice, which the scan shift simulation passed through all 73 chains.
 
 The chain definitions (``NAME_chains.txt``) give each chain as a block of
@@ -336,7 +332,7 @@ with the clock gates forced open, and each slice at its own shift power.
      - 575 mW
      - 12.5 mV (1.79%) at ``u_slice_4`` (494.79, 243.45)
      - 13.0 mV (1.85%) at ``u_slice_1`` (103.11, 73.02)
-     - eco-9
+     - eco-13
    * - functional peak
      - slice
      - 69.8 mW
@@ -348,7 +344,7 @@ with the clock gates forced open, and each slice at its own shift power.
      - 237 mW
      - 5.2 mV (0.74%)
      - 5.4 mV (0.77%)
-     - eco-9
+     - eco-13
    * - shift
      - slice
      - 29.0 mW
@@ -452,7 +448,7 @@ at SS and FF, and their power is the specification's figure per access, not
 a characterized one. Every figure that rests on them is therefore an
 estimate. That covers the slice's internal timing at its SRAMs, and the clock
 insertion and skew of both levels, since the slices' latest sinks at SS are
-SRAM clock pins (eco-9). It also covers the peak power, the current per bump and the
+SRAM clock pins (eco-13). It also covers the peak power, the current per bump and the
 functional IR drop of both levels, of which the SRAMs are 180 mW. The shift
 power is an estimate too, since each slice's share keeps the SRAMs'
 functional figure although their chip enables are held off in shift.

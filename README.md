@@ -17,43 +17,31 @@ edge.
 
 ![Routed top](runs/alkes_mms/final.png)
 
-The routed top (eco-11, `make top-picture-final`): the eight slices in two
+The routed top (eco-13, `make top-picture-final`): the eight slices in two
 rows, the spine between them with its cells (dark) and signal wires (grey on
 M2 to M4, green above), the clock muxes and trunk repeaters (red), and the M9
 straps of VDD (red) and VSS (blue) through the bump columns.
 
 ## Targets and results
 
-The figures come from `make signoff` at commit a302bf1
-(runs/alkes_mms/rebuild.rst, "make signoff at a302bf1"), which started from a
+The figures come from `make signoff` at commit b1f48d0
+(runs/alkes_mms/rebuild.rst, "make signoff at b1f48d0"), which started from a
 clean checkout of that commit into an empty build folder and ran to the
-hand-off without the checkout moving. Its top is route-12 and its ECO eco-11.
-Where a row names eco-12a, the figure comes from a later ECO on the same
-route-12 without leaf splits (commit f1607d5, the same section's "The ECO
-without leaf splits"), read with `signoff run --only
-parasitics,slack,clocks,electrical`, `make clock-report` and `make
-flat-timing`; sign-off's other checks were run on eco-11. Later commits change
-the ECO's default to eco-12a's (commit 6a91182) and the documents and records.
-runs/runs.csv lists every run, and runs/signoff.csv holds the figures that
-sign-off recorded (eco-11).
+hand-off without the checkout moving. Its top is route-13 and its ECO eco-13.
+Later commits change only documents, records and pending rows. runs/runs.csv
+lists every run, and runs/signoff.csv holds the figures that sign-off recorded.
 
-The design is not signed off. The slice gives SIGNOFF PASS. The top is routed
-to GDS without a router violation, and no slice input pin is over the slice
-views' 80 ps limit any more. The make signoff run's top (eco-11) gave SIGNOFF
-FAIL with 24 checks passing: the ECO's leaf splits delayed the decision unit's
-held clock gate by 38 ps, which made the block's skew at SS 163.2 ps, setup
--28.4 ps, hold -32.7 ps and the port skew of `clk` 53.1 ps. The same route
-with the ECO's splits off (eco-12a) meets setup and hold in every mode and the
-port skew, and leaves the block's skew at SS at 109.5 ps, four register clock
-pins at 69.1 ps of clock slew at TT (limit 60 ps) and two data pins over the
-320 ps slew limit. DRC and LVS each miss one item that stands as a `tool:`
-row. signoff/pending lists what still misses on eco-12a, whose ECO settings
-are now the flow's; eco-11's misses are in the table below and in its record.
-Run in full on eco-12a, sign-off passed every check that ended except
-electrical, clocks and lvs, each open on its pending row, and slack, whose
-pending row was then eco-11's and has been removed (with the rows of commit
-406baab, slack passes 45 of 45 items); its drc check had not ended when this
-was written.
+The design is not signed off. The slice gives SIGNOFF PASS. The top gives
+SIGNOFF FAIL: of its checks, three fail and the rest that ran pass. It misses
+setup at SS by 3.9 ps on one endpoint, through a hold buffer that the ECO put
+on a register's output; its router left 21 violations, 20 of them at the
+`in_tdata` pins on the west edge and one a short of `net24652` to VDD, which
+lvs also finds; and its block skew at SS is 109.3 ps against 100 ps (the clock
+report). Hold is met in every mode, and slew, capacitance, clock slew and port
+skew are met on every pin: the tree now moves registers that lay far from
+their leaf buffer, and the ECO repairs slew with a margin for its second
+route. DRC and LVS each keep one item that stands as a `tool:` row.
+signoff/pending lists what still misses.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -64,20 +52,20 @@ was written.
 | Setup at SS, slice, routed | WNS 0 | +12.7 ps | signoff slack |
 | Hold at FF, slice, routed | WNS 0 | +4.0 ps | signoff slack |
 | Setup and hold, shift and capture, slice | WNS 0 | met at SS, TT and FF | signoff slack |
-| Setup at SS, top, routed | WNS 0 | eco-11: -28.4 ps, 11 endpoints (open); eco-12a: +6.1 ps (sign-off and flat timing) | signoff slack, make flat-timing |
-| Hold, top, every mode | WNS 0 | eco-11: -32.7 ps at FF, 218 endpoints in func (open); eco-12a: met in every mode, +8.4 ps at FF in sign-off, +4.0 ps in flat timing | signoff slack, make flat-timing |
-| Global-route overflow, top | 0 | 0 (route-12) | global route log |
-| Detailed-route violations, top | 0 | 0 (eco-11) | signoff routing |
-| Insertion, slice clock pin | at most 350 ps | at most 258.9 ps at SS, 172.4 ps at FF (the slice pin's driver counted) | make clock-report |
+| Setup at SS, top, routed | WNS 0 | -3.9 ps on 1 endpoint (open; 3 endpoints in flat timing) | signoff slack, make flat-timing |
+| Hold, top, every mode | WNS 0 | met in every mode: +6.0 ps at FF in sign-off, +4.0 ps in flat timing | signoff slack, make flat-timing |
+| Global-route overflow, top | 0 | 0 (route-13) | global route log |
+| Detailed-route violations, top | 0 | 21 (open): 20 at `in_tdata` pins, 1 short to VDD; route-13 before the ECO had 1 | signoff routing |
+| Insertion, slice clock pin | at most 350 ps | 254.9 to 258.1 ps at SS, 169.5 to 171.8 ps at FF (the slice pin's driver counted) | make clock-report |
 | Skew within a slice | at most 80 ps | 57.9 ps at SS, 42.3 ps at FF | make clock-report |
-| Insertion from `clk`, skew across the block | 595 ps, 100 ps | eco-11: 629.4 ps and 163.2 ps at SS, 459.9 ps and 145.8 ps at FF (open); eco-12a: 571.6 ps and 109.5 ps at SS (open), 411.2 ps and 98.8 ps at FF | make clock-report |
-| Clock slew at TT | at most 60 ps | slice met; top eco-11: 52.2 ps; eco-12a: 69.1 ps on 4 pins (open) | signoff clocks |
-| Port skew at port registers | at most 50 ps | slice met; top eco-11: 53.1 ps at SS (open); eco-12a: met | signoff clocks |
-| Slew, capacitance | Liberty's limits | slice met; top eco-11: 3 pins over at SS, worst 350 ps (open); eco-12a: 2 (open); no slice input pin over the views' 80 ps | signoff electrical |
+| Insertion from `clk`, skew across the block | 595 ps, 100 ps | 591.9 ps and 109.3 ps at SS (skew open), 419.8 ps and 95.3 ps at FF | make clock-report |
+| Clock slew at TT | at most 60 ps | met at both levels | signoff clocks |
+| Port skew at port registers | at most 50 ps | met at both levels | signoff clocks |
+| Slew, capacitance | Liberty's limits | met at both levels; no slice input pin over the views' 80 ps | signoff electrical |
 | Static IR per rail, slice, functional | 0.3% at peak | 0.262% (1.84 mV) | signoff ir |
 | Static IR per rail, slice, shift | 0.3% | 0.068% at 29 mW | make shift-ir-slice |
 | Static IR per rail, top, functional | 2.1% at peak | VDD 1.79%, VSS 1.85% at 575 mW | signoff ir |
-| Static IR per rail, top, shift | 2.1% | 0.77% at 237 mW | make shift-ir-top |
+| Static IR per rail, top, shift | 2.1% | VDD 0.74%, VSS 0.77% at 237 mW | make shift-ir-top |
 | SLVT share | at most 35% of cells | 7.6% in the block | make slvt-share |
 | Slice utilization | 54% planned | 51.8% | make partition-shape |
 | Lookup latency | within 8 cycles of issue | 8 cycles, asserted in every bench run | rtl/alkes_lookup.sv |
@@ -110,47 +98,47 @@ Closed: the specification (doc/interface.rst), the plan with its derived sizes
 the RTL of both levels, the self-checking bench with its twelve runs, mutants
 and coverage (all in CI), the four-state reset simulation, constraints for
 func, shift and capture at both levels, and the slice, which passes every check
-of `signoff run signoff/alkes_slice.toml`. At the top, the lookup merge meets
-timing, every slice input pin meets the slice views' 80 ps input limit (the
-flow repairs against it from placement on), the clock is balanced a second
-time on the global route's wires (runs/alkes_mms/clock_closure.rst, grt-12),
-and IR, routing, the chains, the shift simulation, shift IR, the SLVT share,
-the partition shape, well taps and SRAM pads pass on eco-11.
+of `signoff run signoff/alkes_slice.toml`. At the top (eco-13), hold in every
+mode, slew and capacitance on every pin, clock slew at TT and the port skew of
+every clock, the block's insertion at SS and FF and its skew at FF, IR in func
+and shift, equivalence, crossings, gate-level simulation, the chains and the
+shift simulation through all 73, the SLVT share, the partition shape, well
+taps and SRAM pads pass.
 
-Open (signoff/pending holds those that eco-12a still misses):
+Open (signoff/pending holds each with its figure):
 
-* Timing: setup -28.4 ps at SS on 11 endpoints and hold -32.7 ps at FF on 218
-  in func, from and into the decision unit's held registers, and output hold
-  -12.6 ps on 7 `apb_prdata` outputs in shift and capture. The ECO's leaf-split
-  copies hung on the nets above the held registers' clock gate and delayed it
-  by 38 ps. eco-12a, the same route with the ECO's splits off, meets setup and
-  hold in every mode; the splits are now off by default.
-* Block clock: on eco-11, insertion 629.4 ps and skew 163.2 ps at SS, skew
-  145.8 ps at FF. On eco-12a, 571.6 ps and 109.5 ps at SS, 411.2 ps and 98.8 ps
-  at FF. Balanced on the global route's estimate the block read 82.4 ps at SS;
-  on the routed wires column banks 0 and 1, the distributor and the ingress unit
-  come 13 to 21 ps earlier and the decision unit's held registers and the slices
-  8 to 16 ps later, since the global route lays part of the clock on M4 and the
-  detailed route does not follow it there. Balancing in the ECO on the routed
-  wires (eco-11b) moved gated leaves above their root and was stopped.
-* Port skew of `clk` at SS: 53.1 ps on eco-11 (ingress port registers early);
-  met on eco-12a.
-* Clock slew at TT: met on eco-11 (52.2 ps); 69.1 ps on 4 register clock pins
-  of eco-12a, whose leaf nets the ECO no longer splits.
-* Slew: 3 pins over the 320 ps limit at SS on eco-11 (worst `place22434/A`,
-  350 ps), 2 on eco-12a.
+* Setup at SS: -3.9 ps on one endpoint of eco-13, `u_lookup.take_slice[0]` to
+  `u_lookup.request_key[1]`, through `hold31085`, an HB4xp67 that the ECO's
+  hold repair put on the register's output (144.5 ps). eco-12a and eco-12c met
+  setup on route-12 with the same ECO.
+* Routing: 21 router violations on eco-13, the same after every net was routed
+  again from the guides. Twenty lie at `in_tdata` pins on the west edge (M4),
+  where route-13 already had one and 590 cells stand within 4 um of the edge
+  over 35 um of height; one is `net24652` shorted to VDD on M3 at x = 121.4 um,
+  which lvs also reports. eco-12c on route-12 routed without a marker. The
+  cause on route-13 was not traced.
+* Block skew at SS: 109.3 ps (limit 100 ps), from column bank 1's credit
+  registers (482.6 ps) to the decision unit's held registers (591.9 ps); the
+  insertion, 591.9 ps, is within 595 ps, and FF is met (95.3 ps). Balanced on
+  the global route's estimate the block reads 76 to 92 ps of nominal skew
+  (runs/alkes_mms/clock_closure.rst, grt-12 and grt-13); the routed wires move
+  the west units earlier and the held registers later by about 20 ps. Tried:
+  balancing at the tree, again on the global route, in the ECO (eco-11b), a
+  narrower window on the global route (grt-13a) and moving the held gate's
+  clock input up the tree (grt-13e). The held registers' gate takes its clock
+  through four levels of the clock gates' tree and a max-length repeater, and
+  the slices' own spread fills most of the window.
 * DRC marks M4.W.3 faults on the lone M4 pads of the slice's SRAM supply vias,
   and LVS 3,464 n-wells without a tap, all at one x inside `u_slice_6`. Both
-  stand as `tool:` rows, unchanged with signoff 1.6d on eco-11. In the first,
+  stand as `tool:` rows, unchanged with signoff 1.6d on eco-13. In the first,
   the top's run does not take the empty SRAM cells as their LEF pins, as the
   slice's run does. In the second, that slice's wells, taps and M1 in the top's
   GDS equal those of the other slices. The project's own checks stand in:
   `make sram-pads` finds every M4 pad over the SRAMs on a supply pin of its own
   net, and `make well-taps` finds a tap in every n-well of the top's GDS (both
-  on eco-11).
-* The hand-off under build/handoff comes from eco-11 (handoff-check PASS).
-  doc/integration.rst still gives eco-8's and eco-9's figures, each named with
-  its run.
+  on eco-13).
+* The hand-off under build/handoff comes from eco-13. doc/integration.rst gives
+  eco-13's clock and IR figures.
 
 `HASH_LANES` = 4 is the only value built and tested. The SRAM views are
 typical only, so every figure that rests on them is an estimate. Release 1.0 (eco-8)
