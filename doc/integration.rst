@@ -435,10 +435,11 @@ SPEF and the SDC of those modes.
 ``make signoff`` at 317ae17 wrote an earlier form of these views from eco-5
 and route-6. Do not use its top SDC files, which left ``scan_mode`` and
 ``scan_en`` free in every mode and counted the budgets from the ideal clock
-edge. The present form was written by ``make signoff`` at 6d72d0b from eco-9
-and its slice, after the shift IR configuration had been run on eco-9 (237 mW,
+edge. The present form was written by ``make signoff`` at b1f48d0 from eco-13
+and its slice, after the shift IR configuration had been run on eco-13 (237 mW,
 0.74% on VDD and 0.77% on VSS), and ``make handoff-check`` passed on both
-levels. Its slice Liberty already carries the 80 ps input limit above.
+levels. Its slice Liberty carries the 80 ps input limit above. eco-13 is not
+signed off (see the top of these notes).
 
 Estimates
 ---------

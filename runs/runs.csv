@@ -79,4 +79,4 @@ alkes_mms,grt-13d,"as grt-13c, registers moved only to leaf buffers within 22.5 
 alkes_mms,eco-12c,"timing ECO on route-12 (make signoff at a302bf1) with commit 2131068's ECO (slew repaired with a 30% margin, no leaf splits; 6 threads): 301 slew misses found against 91 at 20%, 908 cells added, every net routed again; sign-off (parasitics, slack, clocks, electrical only): setup +5.6 ps at SS, hold +10.3 ps at FF, every mode met; slew and capacitance met on every pin; clock slew 66.5 ps at TT on 4 pins (route-12's tree, u_distributor.receiving[4]); port skew met; no router marker",5.6,,10.3,,0,,2026-12-26
 alkes_mms,grt-13e,"global route of grt-13c's tree again (4 threads) with a trial step in the balancing on the global route (not committed): a late branch below a clock gate moves the gate's clock input above the repeater that drives it; the decision unit's held gate moved above its max-length repeater (its latest leaf 548.6 to 511.0 ps), 0 buffers added; after the second global route insertion 585.0 ps, skew 152.2 ps at SS (nominal 84.0 ps), 408.1 and 114.7 ps at FF (nominal 66.7 ps); not kept",-21.6,,-7.5,0,,,2026-12-26
 alkes_mms,route-13,"make signoff at b1f48d0 (clean checkout, empty build folder): the tree and the balancing on the global route repeat grt-13c (13 registers moved to a nearer leaf buffer; 42 buffers at the global route; setup -8.1 ps, hold -7.2 ps there); detailed route with 1 router marker (Metal Spacing at the in_tdata[68] pin, west edge, M4); on sign-off's extraction before the ECO, setup +17.4 ps at SS, hold -42.6 ps at FF (166 endpoints in capture)",17.4,,-42.6,0,1,,2026-12-26
-alkes_mms,eco-13,"timing ECO of make signoff at b1f48d0 on route-13 (12 threads): 294 slew misses repaired at the 30% margin (333 buffers), 455 hold buffers, 867 cells added, every net routed again; 21 router markers left, the same 21 after routing every net again from the guides (20 at in_tdata pins on the west edge, M4; net24652 shorted to VDD on M3); sign-off: setup -3.9 ps at SS on 1 endpoint (u_lookup.take_slice[0] to request_key[1], through a 144 ps hold buffer), hold +6.0 ps at FF, electrical and clocks (clock slew, port skew) met, routing 21 violations, lvs 1 short; clock report: insertion 591.9 ps and skew 109.3 ps at SS, 419.8 and 95.3 ps at FF; SIGNOFF FAIL",-3.9,-3.9,6.0,,21,,2026-12-26
+alkes_mms,eco-13,"timing ECO of make signoff at b1f48d0 on route-13 (12 threads): 294 slew misses repaired at the 30% margin (333 buffers), 455 hold buffers, 867 cells added, every net routed again; 21 router markers left, the same 21 after routing every net again from the guides (20 at in_tdata pins on the west edge, M4; net24652 shorted to VDD on M3); sign-off: setup -3.9 ps at SS on 1 endpoint (u_lookup.take_slice[0] to request_key[1], through a 144 ps hold buffer), hold +6.0 ps at FF, electrical and clocks (clock slew, port skew) met, routing 21 violations, lvs 1 short, drc 2 M4 bends (M4.AUX.3) on in_tdata[42] besides the M4.W.3 tool row; clock report: insertion 591.9 ps and skew 109.3 ps at SS, 419.8 and 95.3 ps at FF; hand-off written, handoff-check PASS; SIGNOFF FAIL (25 pass; slack, routing, lvs, drc fail)",-3.9,-3.9,6.0,,21,,2026-12-26

@@ -32,12 +32,12 @@ Later commits change only documents, records and pending rows. runs/runs.csv
 lists every run, and runs/signoff.csv holds the figures that sign-off recorded.
 
 The design is not signed off. The slice gives SIGNOFF PASS. The top gives
-SIGNOFF FAIL: of its checks, three fail and the rest that ran pass. It misses
-setup at SS by 3.9 ps on one endpoint, through a hold buffer that the ECO put
-on a register's output; its router left 21 violations, 20 of them at the
-`in_tdata` pins on the west edge and one a short of `net24652` to VDD, which
-lvs also finds; and its block skew at SS is 109.3 ps against 100 ps (the clock
-report). Hold is met in every mode, and slew, capacitance, clock slew and port
+SIGNOFF FAIL with 25 checks passing and four failing: slack, routing, lvs and
+drc. It misses setup at SS by 3.9 ps on one endpoint, through a hold buffer
+that the ECO put on a register's output; its router left 21 violations, 20 of
+them at the `in_tdata` pins on the west edge (drc finds 2 M4 bends at one of
+them) and one a short of `net24652` to VDD, which lvs also finds; and the clock
+report reads 109.3 ps of block skew at SS against 100 ps. Hold is met in every mode, and slew, capacitance, clock slew and port
 skew are met on every pin: the tree now moves registers that lay far from
 their leaf buffer, and the ECO repairs slew with a margin for its second
 route. DRC and LVS each keep one item that stands as a `tool:` row.
@@ -112,7 +112,8 @@ Open (signoff/pending holds each with its figure):
   hold repair put on the register's output (144.5 ps). eco-12a and eco-12c met
   setup on route-12 with the same ECO.
 * Routing: 21 router violations on eco-13, the same after every net was routed
-  again from the guides. Twenty lie at `in_tdata` pins on the west edge (M4),
+  again from the guides. Twenty lie at `in_tdata` pins on the west edge (M4;
+  drc finds 2 M4 bends on `in_tdata[42]`),
   where route-13 already had one and 590 cells stand within 4 um of the edge
   over 35 um of height; one is `net24652` shorted to VDD on M3 at x = 121.4 um,
   which lvs also reports. eco-12c on route-12 routed without a marker. The
@@ -130,15 +131,17 @@ Open (signoff/pending holds each with its figure):
   the slices' own spread fills most of the window.
 * DRC marks M4.W.3 faults on the lone M4 pads of the slice's SRAM supply vias,
   and LVS 3,464 n-wells without a tap, all at one x inside `u_slice_6`. Both
-  stand as `tool:` rows, unchanged with signoff 1.6d on eco-13. In the first,
+  stand as `tool:` rows, unchanged with signoff 1.6d on eco-13 (14,211 and
+  3,464, as on eco-11). In the first,
   the top's run does not take the empty SRAM cells as their LEF pins, as the
   slice's run does. In the second, that slice's wells, taps and M1 in the top's
   GDS equal those of the other slices. The project's own checks stand in:
   `make sram-pads` finds every M4 pad over the SRAMs on a supply pin of its own
   net, and `make well-taps` finds a tap in every n-well of the top's GDS (both
   on eco-13).
-* The hand-off under build/handoff comes from eco-13. doc/integration.rst gives
-  eco-13's clock and IR figures.
+* The hand-off that `make signoff` writes under build/handoff comes from
+  eco-13 (`make handoff-check` PASS on both levels), a top that is not signed
+  off. doc/integration.rst gives eco-13's clock and IR figures.
 
 `HASH_LANES` = 4 is the only value built and tested. The SRAM views are
 typical only, so every figure that rests on them is an estimate. Release 1.0 (eco-8)
