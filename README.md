@@ -37,10 +37,11 @@ drc. It misses setup at SS by 3.9 ps on one endpoint, through a hold buffer
 that the ECO put on a register's output; its router left 21 violations, 20 of
 them at the `in_tdata` pins on the west edge (drc finds 2 M4 bends at one of
 them) and one a short of `net24652` to VDD, which lvs also finds; and the clock
-report reads 109.3 ps of block skew at SS against 100 ps. Hold is met in every mode, and slew, capacitance, clock slew and port
-skew are met on every pin: the tree now moves registers that lay far from
-their leaf buffer, and the ECO repairs slew with a margin for its second
-route. DRC and LVS each keep one item that stands as a `tool:` row.
+report reads 109.3 ps of block skew at SS against 100 ps. Hold is met in
+every mode, and slew, capacitance, clock slew and port skew are met on every
+pin: the tree now moves registers that lay far from their leaf buffer, and
+the ECO repairs slew with a margin for its second route. Besides those
+misses, DRC and LVS each keep one item that stands as a `tool:` row.
 signoff/pending lists what still misses.
 
 | Target | Limit | Measured | Source |
@@ -113,10 +114,9 @@ Open (signoff/pending holds each with its figure):
   setup on route-12 with the same ECO.
 * Routing: 21 router violations on eco-13, the same after every net was routed
   again from the guides. Twenty lie at `in_tdata` pins on the west edge (M4;
-  drc finds 2 M4 bends on `in_tdata[42]`),
-  where route-13 already had one and 590 cells stand within 4 um of the edge
-  over 35 um of height; one is `net24652` shorted to VDD on M3 at x = 121.4 um,
-  which lvs also reports. eco-12c on route-12 routed without a marker. The
+  drc finds 2 M4 bends on `in_tdata[42]`), where route-13 already had one and
+  590 cells stand within 4 um of the edge over 35 um of height; one is
+  `net24652` shorted to VDD on M3 at x = 121.4 um, which lvs also reports. eco-12c on route-12 routed without a marker. The
   cause on route-13 was not traced.
 * Block skew at SS: 109.3 ps (limit 100 ps), from column bank 1's credit
   registers (482.6 ps) to the decision unit's held registers (591.9 ps); the
@@ -132,9 +132,8 @@ Open (signoff/pending holds each with its figure):
 * DRC marks M4.W.3 faults on the lone M4 pads of the slice's SRAM supply vias,
   and LVS 3,464 n-wells without a tap, all at one x inside `u_slice_6`. Both
   stand as `tool:` rows, unchanged with signoff 1.6d on eco-13 (14,211 and
-  3,464, as on eco-11). In the first,
-  the top's run does not take the empty SRAM cells as their LEF pins, as the
-  slice's run does. In the second, that slice's wells, taps and M1 in the top's
+  3,464, as on eco-11). In the first, the top's run does not take the empty
+  SRAM cells as their LEF pins, as the slice's run does. In the second, that slice's wells, taps and M1 in the top's
   GDS equal those of the other slices. The project's own checks stand in:
   `make sram-pads` finds every M4 pad over the SRAMs on a supply pin of its own
   net, and `make well-taps` finds a tap in every n-well of the top's GDS (both
@@ -184,8 +183,8 @@ project's own checks, and then writes the hand-off views (`make handoff`, under
 build/handoff): for each level GDS, a LEF abstract, Liberty at SS, FF and TT,
 the gate netlist, SPEF at each corner, the SDC of each mode, the chain
 definitions and both IR reports, with a MANIFEST of each file's database, stage
-and checksum, held to its database by `make handoff-check`. It takes about
-3 hours on this machine and runs outside CI; its steps' logs and results
+and checksum, held to its database by `make handoff-check`. It took 2 h 50 min
+at a302bf1 and 3 h 17 min at b1f48d0 on this machine, and runs outside CI; its steps' logs and results
 are in build/signoff_all. `make signoff SIGNOFF_FROM=top` starts at the top's
 build, on the slice already in the build folder.
 
