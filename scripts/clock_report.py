@@ -9,6 +9,7 @@ from concurrent.futures import ThreadPoolExecutor
 
 from flat_timing import (SCRIPTS, CannotRun, add_design_arguments, design_env, design_inputs,
                          require_files, require_tools, run_session, stitch_corners, snapshot, changed_inputs)
+from project_paths import shown
 
 # limit and plan in ps
 SLICE_INSERTION = (350, 300)
@@ -86,10 +87,10 @@ def main():
         return 2
 
     print(f"{prefix}: {args.level} level in func mode, corners {' '.join(args.corners)}")
-    print(f"{prefix}: slice netlist {args.slice_netlist}, parasitics {args.slice_spef}")
+    print(f"{prefix}: slice netlist {shown(args.slice_netlist)}, parasitics {shown(args.slice_spef)}")
     if args.level == "top":
-        print(f"{prefix}: top netlist {args.top_netlist}, parasitics {args.top_spef}")
-    print(f"{prefix}: constraints {args.sdc}, reports in {args.output}")
+        print(f"{prefix}: top netlist {shown(args.top_netlist)}, parasitics {shown(args.top_spef)}")
+    print(f"{prefix}: constraints {shown(args.sdc)}, reports in {shown(args.output)}")
 
     # Measure each corner in a session of its own
     def session(corner):

@@ -9,6 +9,7 @@ import subprocess
 import sys
 import time
 from concurrent.futures import ThreadPoolExecutor
+from project_paths import shown
 
 SCRIPTS = os.path.dirname(os.path.abspath(__file__))
 
@@ -362,7 +363,7 @@ def stitch_corners(args, prefix):
         inputs = (corner_file(args.top_spef, corner), corner_file(args.slice_spef, corner))
         if inputs not in done:
             path = os.path.join(args.output, f"stitched_{corner}.spef")
-            print(f"{prefix}: stitching {inputs[0]} and {inputs[1]} into {path}", flush=True)
+            print(f"{prefix}: stitching {shown(inputs[0])} and {shown(inputs[1])} into {shown(path)}", flush=True)
             start = time.time()
             instances, pins = stitch_spef(inputs[0], inputs[1], path)
             print(f"{prefix}: {instances} slice instances and {pins} slice pins stitched "
@@ -437,10 +438,10 @@ def main():
         return 2
 
     print(f"{prefix}: {args.level} level, modes {' '.join(args.modes)}, corners {' '.join(args.corners)}")
-    print(f"{prefix}: slice netlist {args.slice_netlist}, parasitics {args.slice_spef}")
+    print(f"{prefix}: slice netlist {shown(args.slice_netlist)}, parasitics {shown(args.slice_spef)}")
     if args.level == "top":
-        print(f"{prefix}: top netlist {args.top_netlist}, parasitics {args.top_spef}")
-    print(f"{prefix}: constraints {args.sdc}, reports in {args.output}")
+        print(f"{prefix}: top netlist {shown(args.top_netlist)}, parasitics {shown(args.top_spef)}")
+    print(f"{prefix}: constraints {shown(args.sdc)}, reports in {shown(args.output)}")
 
     # Time each mode and corner in a session of its own
     sessions = [(mode, corner) for mode in args.modes for corner in args.corners]

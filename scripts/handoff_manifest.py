@@ -8,6 +8,8 @@ import os
 import subprocess
 import sys
 
+from project_paths import shown
+
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
 MANIFEST = "MANIFEST"
 CHECKSUMS = "SHA256SUMS"
@@ -19,14 +21,6 @@ class CannotRun(Exception):
 
 def say(text):
     print(f"handoff: {text}", flush=True)
-
-
-def shown(path):
-    """Give a path relative to the project's root where it lies inside it."""
-    path = os.path.abspath(path)
-    if path.startswith(ROOT + os.sep):
-        return os.path.relpath(path, ROOT)
-    return path
 
 
 def sha256(path):

@@ -7,6 +7,7 @@ import re
 import sys
 
 from flat_timing import SCRIPTS, CannotRun, changed_inputs, require_files, require_tools, run_session, snapshot
+from project_paths import shown
 
 # The plan aims at 54% and an exact 3:2 but states no tolerance. The bands below are this
 # check's own: 3 points of utilization, and 1% of aspect, which is well above what snapping
@@ -166,7 +167,7 @@ def main():
     failed_to_run = []
     shapes = {}
     for level in args.levels:
-        print(f"{prefix}: {level} database {databases[level]}")
+        print(f"{prefix}: {level} database {shown(databases[level])}")
         results_path = os.path.join(args.output, f"{level}.results")
         if os.path.exists(results_path):
             os.remove(results_path)

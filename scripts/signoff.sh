@@ -50,6 +50,11 @@ if [ "${SIGNOFF_FROM:-slice}" != top ]; then
     step signoff_slice signoff run signoff/alkes_slice.toml -j 3 --record
     step shift_ir_slice make shift-ir-slice
   ) &
+  slice_lane=$!
+else
+  # the top's sign-off reads the slice's sign-off report (see below): stop now, not
+  # after the top's build, if it is missing
+  step slice_report test -s build/signoff/alkes_slice/report.json || { finish; exit 1; }
 fi
 
 # the top, then the timing ECO on sign-off's own extraction of the routed top
@@ -58,6 +63,16 @@ step top_layout make top-final &&
     --out build/signoff/alkes_mms_base &&
   step top_eco make top-eco ECO_SPEF_DIR="$PWD/build/signoff/alkes_mms_base/parasitics" ||
   { echo "signoff: the top did not build"; finish; exit 1; }
+
+# The top's sign-off counts each slice copy with the power of the slice's own sign-off
+# run, which it reads from build/signoff/alkes_slice/report.json; without that report it
+# counts the slices at their Liberty power alone (16.9 mW for the whole block, against
+# 575 mW) and judges IR at that load. So the slice's lane ends first, and a missing
+# report stops the top's sign-off step.
+if [ -n "${slice_lane:-}" ]; then
+  wait "$slice_lane"
+fi
+step slice_report test -s build/signoff/alkes_slice/report.json || { finish; exit 1; }
 
 # Three lanes side by side on the final databases: the top's sign-off command; shift IR
 # and the timing checks; the scan chains, which write the committed chain files and so

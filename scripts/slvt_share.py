@@ -7,6 +7,7 @@ import re
 import sys
 
 from flat_timing import SCRIPTS, CannotRun, changed_inputs, require_files, require_tools, run_session, snapshot
+from project_paths import shown
 
 LIMIT_PCT = 35.0
 PLAN_PCT = 25.0
@@ -71,7 +72,7 @@ def main():
     failed_to_run = []
     counts = {}
     for level in args.levels:
-        print(f"{prefix}: {level} database {databases[level]}")
+        print(f"{prefix}: {level} database {shown(databases[level])}")
         results_path = os.path.join(args.output, f"{level}.results")
         if os.path.exists(results_path):
             os.remove(results_path)

@@ -8,6 +8,7 @@ import sys
 import time
 
 import klayout.db as db
+from project_paths import shown
 
 PREFIX = "sram-pads"
 SRAM_NAME = re.compile(r"^(fakeram|fakeregfile)")
@@ -355,7 +356,7 @@ def main():
         layer_map = db.LayerMap()
         layer_map.map(db.LayerInfo(*gds_layer), 0)
         options.set_layer_map(layer_map, False)
-        say(f"reading {args.gds}")
+        say(f"reading {shown(args.gds)}")
         try:
             layout.read(args.gds, options)
         except RuntimeError as problem:
@@ -418,7 +419,7 @@ def main():
         net_of = {}
         design_cell = None
         if args.def_file:
-            say(f"reading {args.def_file}")
+            say(f"reading {shown(args.def_file)}")
             design, placed, net_of = read_def(args.def_file, set(macros), 1.0 / dbu)
             design_cell = layout.cell(design)
             if design_cell is None:

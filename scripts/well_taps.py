@@ -9,6 +9,7 @@ import sys
 import time
 
 import klayout.db as db
+from project_paths import shown
 
 PREFIX = "well-taps"
 
@@ -152,7 +153,7 @@ def main():
         # Load the layout
         if not os.path.isfile(args.gds):
             raise CannotRun(f"{args.gds} not found")
-        say(f"reading {args.gds}")
+        say(f"reading {shown(args.gds)}")
         layout = db.Layout()
         try:
             layout.read(args.gds)
@@ -214,7 +215,7 @@ def main():
 
         # Select the wells that no n-tap overlaps
         untapped = wells.not_overlapping(taps)
-        lines.append(f"GDS {args.gds}, top cell {top.name}")
+        lines.append(f"GDS {shown(args.gds)}, top cell {top.name}")
         lines.append(f"n-wells {wells.count()}, n-taps {taps.count()}, untapped n-wells {untapped.count()}")
         boxes = sorted((polygon.bbox() for polygon in untapped.each()),
                        key=lambda box: (box.left, box.bottom))
