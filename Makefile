@@ -38,6 +38,7 @@ export TOP_STAGE
 -include flow/eco.mk
 -include flow/well_taps.mk
 -include flow/sram_pads.mk
+-include flow/drc_coverage.mk
 
 # landing checks, as CI runs them
 check:

@@ -9,8 +9,8 @@ bench run or flow run in which you can see it covered. R17 to R21 come from a
 second review of the amended plan. R22 to R27 come from a review of the later
 change that drives the lookup broadcast straight from the lookup unit's request
 register and registers the four column answers in the lookup unit. A row of
-severity none gives a case that was worked through in full and held. A run
-marked planned has not been made yet.
+severity none gives a case that was worked through in full and held. Each
+row names the run that covered it, or says what was not run.
 
 Findings
 --------
@@ -119,8 +119,10 @@ Findings
      - SLVT clock buffers and muxes through the tree builder's buffer list,
        the clock on M5 to M7 with the layer's resistance, repeaters placed by
        script, and 250 ps above the slice clock pin with 300 ps below it.
-     - insertion and skew script on the routed top at every corner, below
-       595 ps and 350 ps (planned)
+     - ``make clock-report`` on eco-15 (make signoff at 6c18eb4): 583.9 ps
+       from ``clk`` at SS and 417.8 ps at FF, below 595 ps; 252.7 to
+       255.8 ps at SS below each slice's pin, below 350 ps. TT is not
+       measured by the report.
    * - R12
      - At 1.1 to 1.3 W/mm\ :sup:`2` with same-rail bumps 100 um apart, the
        top drops about 1.8 to 2.1% at peak with pad-area feed, and twice that
@@ -130,7 +132,10 @@ Findings
      - The shares at peak are 2.1% for the top and 0.3% for the slice. Each
        bump feeds its pad area, and the straps (M8 2.0 um, M9 4.0 um) are
        derived from the bump current.
-     - ``ir`` check at both levels in func and shift (planned)
+     - ``ir`` check of make signoff at 6c18eb4: slice 0.262% in func and
+       0.068% in shift (``make shift-ir-slice``); top (eco-15) 1.79% on VDD
+       and 1.85% on VSS at 575 mW in func, 0.74% and 0.77% at 237 mW in
+       shift (``make shift-ir-top``)
    * - R13
      - About 1,100 SRAM inputs per slice need 63 ps of hold, which means
        2,000 to 5,000 buffers after the clock tree, and the cell estimate had
@@ -138,8 +143,9 @@ Findings
      - minor
      - They are counted apart from the 22,000 cells and planned into the
        partition area, and the SRAM clock pins hang on the register tree.
-     - cell counts by stage in the run table, utilization after routing
-       (planned)
+     - cell area by stage in runs/runs.csv; the routed slice of make
+       signoff at 6c18eb4 uses 51.8% of its core (``make
+       partition-shape``), against 54% planned
    * - R14
      - The spine carries about 1,000 wires at its busiest cut, not 600.
      - minor
@@ -156,7 +162,11 @@ Findings
      - minor
      - 50 ps is planned within a slice, and the top's tree is lengthened
        partly with wire.
-     - skew script at every corner (planned)
+     - ``make clock-report`` on eco-15 (make signoff at 6c18eb4): 88.7 ps
+       across the block at SS and 86.1 ps at FF, within the 100 ps limit and
+       over the 80 ps planned; 57.9 ps and 42.3 ps inside each slice, over
+       the 50 ps planned and within its 80 ps limit. TT is not measured by
+       the report.
    * - R16
      - The resets were to be asserted asynchronously, but no ASAP7 scan flop
        has an asynchronous reset.
@@ -227,9 +237,18 @@ Findings
        of block skew on the launch, the far pin is reached about 430 ps
        after the mean clock, against 700 ps. At the 1.07 ps/um that eco-8
        measured on the answer hop (310 ps over about 290 um) it is about
-       625 ps.
-     - setup at SS from ``u_lookup.request_*`` to the ``fp_`` pins of slices
-       0 and 1, in sign-off and flat timing of the next routed top (planned)
+       625 ps. The routed top came out over this budget (next column).
+     - Flat timing of eco-15 (make signoff at 6c18eb4) at SS: +19.4 ps from
+       ``request_key[1]`` to slice 0's port register ``request_key_q[1]``
+       and +21.6 ps to slice 1's, the block's fourth and fifth worst setup
+       paths; sign-off, which reads the slices' timing views, met setup on
+       every path (+13.5 ps worst). The estimate did not hold: the request
+       register's gated clock arrives at 607.7 ps, 86 ps after sign-off's
+       mean arrival of 521.7 ps, and the data reaches slice 0's pin through
+       eight repeaters at 1,290 ps, 768 ps after the mean against the 700 ps
+       budget. The path is met because the slice's share after its pin (its
+       hold delay cell of 110.6 ps and one buffer) is shorter than the
+       300 ps left to it.
    * - R23
      - *Alkes-MMS plan*, section Measured size of the top, says that each
        column bank registers the 112-bit lookup request, 659 flip-flops in
@@ -241,8 +260,10 @@ Findings
        table to the run it came from. The top's 7,165 flops become
        about 6,809, which is still more than eight chains of 800 can take,
        so the nine top chains stay (about 757 flops each).
-     - the top's synthesis statistics and chain definitions in the next
-       ``make signoff`` run (planned)
+     - make signoff at 6c18eb4: the top's synthesis holds 6,806 registers
+       (sign-off's ``registers`` figure), and the nine top chains hold 756
+       flops each and 749 in the last (runs/alkes_mms/scan_chains.txt,
+       eco-15)
    * - R24
      - Nothing keeps ``u_lookup.column_rank`` next to the merge. Its input
        net from a column bank and its output nets to the compare have the
@@ -252,11 +273,20 @@ Findings
        route-3. Cycle 8 then carries the 310 ps of spine and 450 ps of
        compare again, which missed setup by 26 ps on eco-8.
      - minor
-     - Place the column answer registers and the merge in one region beside
-       ``result_age`` during global placement, as the column banks are, and
-       add their distance from ``result_age`` to the placed-design check.
-     - placed top with every ``column_*`` register within about 30 um of
-       ``result_age`` (planned)
+     - Proposed: place the column answer registers and the merge in one
+       region beside ``result_age`` during global placement, as the column
+       banks are, and add their distance from ``result_age`` to the
+       placed-design check. Not made in release 1.1, since it changes the
+       layout that sign-off judged; the region stays open for a later build.
+       On eco-15 the placer kept them there unaided but for one register
+       (next column), and setup holds.
+     - Not run as a check. eco-15's database, read by a scratch script: 95
+       of the 96 ``column_rank`` registers stand within 30 um of
+       ``result_age``'s centre (534.3, 159.4) um; ``column_rank[50]``
+       (a bit of column bank 1's answer) stands 196.5 um away, and cycle 8's worst path starts
+       there, at +67.7 ps at SS in flat timing. The ``column_hit``
+       registers stand within 50 um. ``column_done`` keeps one register
+       (bit 0, the only bit read), 425.6 um away beside column bank 0.
    * - R25
      - A lookup issued at edge E reaches every slice's port register at
        E+1, reads the bank at E+2 and leaves the slice at E+5. The column
@@ -280,8 +310,14 @@ Findings
        the registers stand at the merge (R24).
      - none
      - None needed.
-     - setup at SS in sign-off and flat timing of the next routed top
-       (planned)
+     - Flat timing of eco-15 (make signoff at 6c18eb4) at SS: cycle 7 from
+       column bank 0's ``answer_rank`` into ``column_rank`` +437.5 ps (banks
+       1 to 3: +586.3, +812.6 and +654.7 ps), against the estimate of
+       +420 ps; cycle 8 from ``column_rank`` to ``result_age`` +67.7 ps,
+       against +280 ps, from ``column_rank[50]``, the register that stands
+       196.5 um from the merge (R24). The worst path into the column
+       registers, +279.3 ps, comes from the core reset synchronizer.
+       Sign-off met setup on every path (+13.5 ps worst, elsewhere).
    * - R27
      - The lookup unit enters and leaves reset one cycle before the column
        banks and three before the slices' fingerprint logic. A reset of the
@@ -298,5 +334,7 @@ Findings
      - None needed.
      - ``+test=core_reset`` and ``+test=both_resets`` reset 1, 2, 3, 6, 7, 8
        and 10 cycles after an issue. The sweep over every offset is not part
-       of the bench. Scan shift simulation and flat timing in shift and
-       capture of the next make signoff run (planned).
+       of the bench. make signoff at 6c18eb4 (eco-15): the scan shift
+       simulation passed through all 73 chains, and flat timing in shift
+       and capture met setup and hold at SS and FF (hold +32.2 ps at SS and
+       +4.0 ps at FF).

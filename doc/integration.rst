@@ -18,8 +18,8 @@ project's run table. The slice is the one built by ``make signoff`` at commit
 timing ECO of that run on its routed top (route-14). Its sign-off is open only
 on two ``tool:`` rows (drc M4.W.3 and lvs wells), each with the project's own
 check passing in its place, so it is not signed off by the sign-off command's
-own terms. The README lists what is open.
-Release 1.0 was eco-8, as the release notes give.
+own terms. The README lists what is open. This is release 1.1; release 1.0
+was eco-8, as the release notes give.
 
 Outline and pins
 ----------------
@@ -152,8 +152,11 @@ The insertion of ``clk`` from its pin to the block's registers and SRAM
 clock pins, on eco-15's extraction, is given below, without derates, as
 ``make clock-report`` gives it. Balance the neighbours to the mean arrival at
 each corner, since the port budgets count from it: the SDC of each mode in
-the hand-off names it as the reference. It was not read out into these notes
-for eco-15; eco-9's was 531.6 ps at SS, 421.8 ps at TT and 365.8 ps at FF.
+the hand-off names it as the reference. The mean arrival is sign-off's
+figure ``clock_arrival_clk_func`` at each corner, read from the top's
+``signoff run --release`` on eco-15: 521.7 ps at SS, 412.0 ps at TT and
+356.1 ps at FF (eco-9's, which earlier notes gave, was 531.6 ps, 421.8 ps
+and 365.8 ps).
 
 .. list-table::
    :header-rows: 1
