@@ -22,6 +22,18 @@ rows, the spine between them with its cells (dark) and signal wires (grey on
 M2 to M4, green above), the clock muxes and trunk repeaters (red), and the M9
 straps of VDD (red) and VSS (blue) through the bump columns.
 
+## Release
+
+This is release 1.1 (doc/release.rst): the design and databases that `make
+signoff` built and judged at commit 6c18eb4, with the records and documents
+brought in line with that run. It supersedes release 1.0 (eco-8, commit
+2aa2462), whose top missed setup. `signoff run --release` on release 1.1's
+databases gives SIGNOFF PASS for the slice, and SIGNOFF FAIL for the top on
+its two `tool:` rows alone (drc M4.W.3 and lvs wells, below), with 28 checks
+passing (runs/*/signoff_release.txt). rtl/ and tb/ are locked as released
+(`signoff lock`); a later functional change comes as an ECO on these
+databases.
+
 ## Targets and results
 
 The figures come from `make signoff` at commit 6c18eb4
@@ -126,9 +138,17 @@ Open (signoff/pending holds each with its figure):
   open on its two `tool:` rows. doc/integration.rst gives eco-15's clock and
   IR figures.
 
+* Sign-off's drc checks a sample of 10 um windows of each die. Its own draw
+  and four more seeds on the release's databases checked 112 of the slice's
+  247 tiles (45.3%) and 1,342 of the top's 2,560 (52.4%), with no judged
+  marker but the top's M4.W.3 (`make drc-seeds`, `make drc-coverage`,
+  runs/*/drc_coverage.txt). The rest of each die has not been through the
+  deck.
+
 `HASH_LANES` = 4 is the only value built and tested. The SRAM views are
-typical only, so every figure that rests on them is an estimate. Release 1.0 (eco-8)
-and its open items are described in doc/release.rst.
+typical only, so every figure that rests on them is an estimate.
+doc/release.rst describes release 1.1 with its open items and known
+limitations, and release 1.0, which it supersedes.
 
 ## Layout of the repository
 
@@ -171,13 +191,21 @@ and checksum, held to its database by `make handoff-check`. It took 2 h 50 min
 at a302bf1, 3 h 17 min at b1f48d0 and 3 h 13 min at 6c18eb4 on this machine,
 and runs outside CI; its steps' logs and results
 are in build/signoff_all. `make signoff SIGNOFF_FROM=top` starts at the top's
-build, on the slice already in the build folder.
+build, on the slice already in the build folder, and stops at once if the
+slice's sign-off report (build/signoff/alkes_slice/report.json) is missing:
+the top's sign-off counts each slice copy with the power of that report, and
+without it counts the slices at their Liberty power alone (16.9 mW for the
+block instead of 575 mW) and judges IR at that load. Run
+`signoff run signoff/alkes_slice.toml` before the top's by hand for the same
+reason.
 
 Other targets: `make bench`, `make slice-place`, `make slice-eco`, `make chains`,
 `make top-picture-final` (the routed top's picture, TOP_STAGE's database),
 `make scan-shift LEVEL=alkes_slice`, `make shift-ir-slice`, `make own-checks`,
 `make top-views`, `make top-grt`, `make cases` (regenerates tests/cases),
-`make gear`, `make well-taps`, `make sram-pads` (each with a `-selftest`).
+`make gear`, `make well-taps`, `make sram-pads` (each with a `-selftest`),
+`make drc-seeds` and `make drc-coverage` (with `LEVEL`, sign-off's drc with further
+seeds and the tiles that the draws checked).
 `make top-eco` repairs the routed top's timing on the parasitics of sign-off's
 extraction (ECO_SPEF_DIR, by default build/signoff/alkes_mms/parasitics):
 it balances the clock's early sinks, repairs slew, hold and setup, routes every
