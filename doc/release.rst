@@ -4,9 +4,9 @@ Alkes-MMS releases
 Release 1.1
 -----------
 
-Release 1.1 is the Alkes-MMS match-mode selector of commit 6c18eb4, with
-the databases that ``make signoff`` built and judged at that commit (the
-slice, and the top's route-14 with its timing ECO eco-15). The commits after
+Release 1.1 is commit 083438c: the Alkes-MMS match-mode selector of commit
+6c18eb4, with the databases that ``make signoff`` built and judged at that
+commit (the slice, and the top's route-14 with its timing ECO eco-15). The commits after
 6c18eb4 change no RTL, bench, constraint, flow step or sign-off
 configuration: they bring records, documents and report excerpts in line
 with that run, make ``make signoff`` wait for the slice's sign-off report
