@@ -26,13 +26,13 @@ straps of VDD (red) and VSS (blue) through the bump columns.
 
 This is release 1.1 (doc/release.rst): the design and databases that `make
 signoff` built and judged at commit 6c18eb4, with the records and documents
-brought in line with that run at commit 083438c, which is the release. It supersedes release 1.0 (eco-8, commit
-2aa2462), whose top missed setup. `signoff run --release` on release 1.1's
-databases gives SIGNOFF PASS for the slice, and SIGNOFF FAIL for the top on
-its two `tool:` rows alone (drc M4.W.3 and lvs wells, below), with 28 checks
-passing (runs/*/signoff_release.txt). rtl/ and tb/ are locked as released
-(`signoff lock`); a later functional change comes as an ECO on these
-databases.
+brought in line with that run at commit 083438c, which is the release. It
+supersedes release 1.0 (eco-8, commit 2aa2462), whose top missed setup.
+`signoff run --release` on release 1.1's databases gives SIGNOFF PASS for the
+slice, and SIGNOFF FAIL for the top on its two `tool:` rows alone (drc M4.W.3
+and lvs wells, below), with 28 checks passing (runs/*/signoff_release.txt).
+rtl/ and tb/ are locked as released (`signoff lock`); a later functional change
+comes as an ECO on these databases.
 
 ## Targets and results
 
