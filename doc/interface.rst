@@ -271,7 +271,7 @@ Choice of mode
 ~~~~~~~~~~~~~~
 
 The mode is dedup reference (2) when the fingerprint lookup hits, as defined
-under *Fingerprint lookup*. Otherwise the two costs below are compared, with
+under *Fingerprint lookup*, and the hit stands under the dedup window. Otherwise the two costs below are compared, with
 the cost registers' values at the time of the lookup:
 
 - local cost = (``N`` - ``M``) x ``COST_LITERAL`` + ``M`` x ``COST_MATCH``
@@ -397,6 +397,30 @@ reference never names the wrong block after the 24-bit serial field wraps.
 When several banks hit, the answer with the smallest signed age wins, which is
 the most recent block with that fingerprint.
 
+Dedup window (release 1.2 and later). The encoder can resolve a dedup
+reference only while the referenced block is still in its block store, whose
+depth the host sets for each job in ``DEDUP_WINDOW``. The merged answer of a
+hit stands only when its age, taken as the 24-bit field that the decision
+carries (bits 23:0 of the signed age) read as an unsigned number, is at most
+``DEDUP_WINDOW``. Otherwise the lookup is taken as a miss: the two costs
+decide the mode, and ``DEDUP_HITS`` does not count it. The window is applied
+to the winning answer only, after the merge; an older hit in another bank
+does not stand in for it. So:
+
+- an age from 0 to ``DEDUP_WINDOW`` stands;
+- a negative age reads as 2^24 plus the age, from 2^23 to 2^24 - 1, and so
+  stands only while ``DEDUP_WINDOW`` is at least that value; with any window
+  below 2^23 every negative age is a miss, and with the reset value
+  0xFFFFFF every hit stands, as in release 1.1;
+- a window of 0 lets only a hit of age 0 stand, which only a serial written
+  back to an earlier value can give.
+
+A write to ``DEDUP_WINDOW`` applies to every lookup issued after the write
+completes, as a cost write does; a lookup issued while the write is in
+progress may see either value. The lookup keeps the window that it was issued
+with until its decision, so a write during the 8 cycles of a lookup does not
+change that lookup's outcome. A core reset sets the window back to 0xFFFFFF.
+
 A bank entry is replaced by every later insert into that bank with equal
 fingerprint bits 7:0. Since the slice that takes a block is not visible, a
 lookup is only sure to hit when no block with another fingerprint of equal
@@ -491,6 +515,12 @@ the clock-domain handshake. Unused bits read as 0.
      - RO
      - 0
      - Sum of ``S`` over the queued decisions
+   * - 0x038
+     - ``DEDUP_WINDOW``
+     - RW
+     - 0xFFFFFF
+     - Bits 23:0: the largest age of a dedup reference that stands, as
+       *Fingerprint lookup* gives (release 1.2 and later)
 
 The counters wrap at 2^32. A decision is counted when it enters the decision
 queue. The serial counter advances when the first beat of a block is accepted.
@@ -498,7 +528,7 @@ A write to ``SERIAL_LO`` or ``SERIAL_HI`` replaces those bits of the counter
 when the write completes, and every block whose first beat is accepted after
 that takes its serial from the new value. A block whose first beat is accepted
 while the write is in progress may take either value. A cost
-write applies to every lookup issued after the write completes.
+or window write applies to every lookup issued after the write completes.
 
 Bits that ``apb_pstrb`` leaves clear are not written. An access completes with
 ``apb_pslverr`` set, with no effect and ``apb_prdata`` 0, when its address is
