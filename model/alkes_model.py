@@ -12,6 +12,8 @@ SLICE_BLOCKS = 4
 DECISION_QUEUE = 8
 INGRESS_BEATS = 2
 TAG_BLOCKS = 4096
+AGE_FIELD_MASK = (1 << 24) - 1
+DEDUP_WINDOW_RESET = 0xFFFFFF
 
 CRC64_POLY = 0xC96C5795D7870F42
 CRC64_MASK = 0xFFFFFFFFFFFFFFFF
@@ -184,6 +186,34 @@ def lookup_age(serial, stored_serial):
     return None
 
 
+def window_stands(age, window=DEDUP_WINDOW_RESET):
+    """A hit stands while its age, as the decision's 24-bit field, is at most the window."""
+    return (age & AGE_FIELD_MASK) <= window
+
+
+def merged_lookup(serial, stored_serials, window=DEDUP_WINDOW_RESET):
+    """Age of the hit that stands, or None for a miss.
+
+    stored_serials are the serials of the valid bank entries that hold the
+    looked-up fingerprint. The smallest age wins the merge, and the window is
+    applied to the winner alone, so an older hit never stands in for it.
+    """
+    ages = [lookup_age(serial, stored) for stored in stored_serials]
+    ages = [age for age in ages if age is not None]
+    if not ages:
+        return None
+    age = min(ages)
+    return age if window_stands(age, window) else None
+
+
+def decision_fields(n, m, c, age, costs):
+    """Mode and detail of a decision, given the age of a standing hit or None."""
+    if age is not None:
+        return 2, age & AGE_FIELD_MASK
+    mode = choose_mode(n, m, c, *costs)
+    return mode, c if mode == 1 else m
+
+
 def held_egress_stall(beat_counts):
     """Index of the first block that an idle engine refuses while out_ready is 0.
 
@@ -208,6 +238,21 @@ def self_test():
     assert lookup_age(0, 1 << 23) == -(1 << 23)
     assert lookup_age(0, (1 << 23) + 1) is None
     assert lookup_age(0, MASK48) == 1
+    assert window_stands(-1)
+    assert window_stands(-1, 0xFFFFFF)
+    assert not window_stands(-1, 0xFFFFFE)
+    assert not window_stands(-3, (1 << 23) - 1)
+    assert window_stands(-(1 << 23), 1 << 23)
+    assert window_stands(0, 0)
+    assert not window_stands(1, 0)
+    assert merged_lookup(105, [100], 5) == 5
+    assert merged_lookup(106, [100], 5) is None
+    assert merged_lookup(100, [100], 0) == 0
+    assert merged_lookup(100, [100, 101], 0x100) is None
+    assert merged_lookup(100, [100], 0x100) == 0
+    assert merged_lookup(100, [100, 101]) == -1
+    assert decision_fields(32, 0, 0, -1, (8, 2, 3)) == (2, 0xFFFFFF)
+    assert decision_fields(64, 40, 0, None, (8, 2, 3)) == (0, 40)
     assert held_egress_stall([1] * 42) is None
     assert held_egress_stall([1] * 43) == 42
 

@@ -17,6 +17,10 @@ FULL = model.BLOCK_BEATS
 # 279:264, reset mark 280, block index 303:288.
 # Block word, 40 hex digits: fingerprint 63:0, M 79:64, C 95:80, D 111:96,
 # S 127:112, beat count 143:128, stream 146:144, short 147, lost tlast 148.
+# Step word of the window case, 42 hex digits: kind 3:0, window write 4, serial
+# write 5, window 31:8, serial 79:32, stop beat 95:80, checked block 111:96,
+# mode 115:112, other mode 119:116 (15 for none), detail 143:120, other detail
+# 167:144. The last line is all zero.
 
 
 class Case:
@@ -24,6 +28,7 @@ class Case:
         self.name = name
         self.blocks = []
         self.beats = []
+        self.steps = []
 
     def block(self, stream, data, tlast=True):
         """Add one block and return its index and beats in order."""
@@ -97,7 +102,27 @@ class Case:
                 value |= block["short"] << 147
                 value |= block["lost"] << 148
                 out.write("%040x\n" % value)
+        if self.steps:
+            with open(os.path.join(folder, self.name + ".steps.hex"), "w") as out:
+                for step in self.steps + [None]:
+                    out.write("%042x\n" % (step_word(step) if step else 0))
         return beat_path, block_path
+
+
+def step_word(step):
+    other_mode, other_detail = step.get("other", (15, 0))
+    value = step["kind"]
+    value |= int("window" in step) << 4
+    value |= int("serial" in step) << 5
+    value |= step.get("window", 0) << 8
+    value |= step.get("serial", 0) << 32
+    value |= step["stop"] << 80
+    value |= step["block"] << 96
+    value |= step["mode"] << 112
+    value |= other_mode << 116
+    value |= step["detail"] << 120
+    value |= other_detail << 144
+    return value
 
 
 def random_bytes(rng, count):
@@ -612,8 +637,185 @@ def case_wrap(rng):
     return case
 
 
+# kinds of window step
+STEP_SEND = 1
+STEP_BEFORE = 2
+STEP_AFTER_CORE = 3
+STEP_AFTER_APB = 4
+STEP_RESET = 5
+
+# costs at reset, which the window case keeps
+COSTS = (8, 2, 3)
+
+
+class WindowRun:
+    """Window steps with the model's decision for the checked block of each."""
+
+    def __init__(self, case, rng):
+        self.case = case
+        self.rng = rng
+        self.used = set()
+        self.serial = 0
+        self.window = model.DEDUP_WINDOW_RESET
+        self.inserted = {}
+        self.stream = 0
+
+    def fresh(self, beats, local=False):
+        """A block with a bank index of its own, of local repeats or random bytes."""
+        self.stream = (self.stream + 1) % 8
+        while True:
+            if local:
+                data = lz_block(self.rng, beats * BEAT, list(range(8)))
+            else:
+                data = random_bytes(self.rng, beats * BEAT)
+            index = model.crc64_xz(data) & 0xFF
+            if index not in self.used:
+                self.used.add(index)
+                return self.case.block(self.stream, data)
+
+    def repeat(self, words):
+        """The same block again, on another stream."""
+        self.stream = (self.stream + 1) % 8
+        return self.case.block(self.stream, b"".join(word["data"] for word in words))
+
+    def outcome(self, block, serial, window):
+        """Mode and detail of a lookup, which must not depend on the slices that took earlier copies."""
+        info = self.case.blocks[block]
+        serials = self.inserted.get(info["fp"], [])
+
+        # Only the latest copy is sure to be held, and an earlier one with a smaller age may win the merge.
+        results = {model.merged_lookup(serial, serials[-1:], window)}
+        if serials:
+            latest = model.lookup_age(serial, serials[-1])
+            for stored in serials[:-1]:
+                age = model.lookup_age(serial, stored)
+                if age is not None and (latest is None or age < latest):
+                    results.add(model.merged_lookup(serial, [stored, serials[-1]], window))
+        assert len(results) == 1, "lookup of block %d depends on the bank placement" % block
+        return model.decision_fields(info["n"], info["m"], info["c"], results.pop(), COSTS)
+
+    def send(self, words, kind=STEP_SEND, window=None, serial=None, timed=None):
+        """Send beats as one step, checked on the block that ends last."""
+        step = {"kind": kind}
+        if window is not None:
+            self.window = window
+            step["window"] = window
+        if serial is not None:
+            self.serial = serial & model.MASK48
+            step["serial"] = self.serial
+        serials = {}
+        for word in words:
+            if word["first"]:
+                serials[word["block"]] = self.serial
+                self.serial = (self.serial + 1) & model.MASK48
+
+        # look up and insert in the order in which the blocks end
+        for word in words:
+            if not word["last"]:
+                continue
+            block = word["block"]
+            if timed is None:
+                result = self.outcome(block, serials[block], self.window)
+            else:
+                result = self.outcome(block, serials[block], timed)
+                other = self.outcome(block, serials[block], self.window)
+            fp = self.case.blocks[block]["fp"]
+            self.inserted.setdefault(fp, []).append(serials[block])
+        self.case.append(words)
+        step["stop"] = len(self.case.beats)
+        step["block"] = block
+        step["mode"], step["detail"] = result
+
+        # A write that completes before the issue applies, one that reaches the
+        # core after it does not, and one in progress at the issue may do either.
+        if timed is not None:
+            step["window"] = timed
+            if kind == STEP_AFTER_CORE:
+                step["mode"], step["detail"] = other
+            elif kind == STEP_AFTER_APB and other != result:
+                step["other"] = other
+            self.window = timed
+        self.case.steps.append(step)
+        return step
+
+    def pair(self, age, base, window=None):
+        """An original at serial base, then its repeat at base plus age."""
+        original = self.fresh(8, local=True)
+        self.send(original, window=window, serial=base)
+        return self.send(self.repeat(original), serial=base + age)
+
+    def timed(self, kind, base, age, before, after):
+        """A repeat behind eight queued decisions, with a window write timed against its lookup."""
+        original = self.fresh(8, local=True)
+        self.send(original, window=before, serial=base)
+        words = []
+        for _ in range(model.DECISION_QUEUE):
+            words += self.fresh(1)
+        words += self.repeat(original)
+        return self.send(words, kind=kind, serial=base + age - model.DECISION_QUEUE, timed=after)
+
+    def reset(self, window):
+        self.case.steps.append({"kind": STEP_RESET, "window": window, "stop": len(self.case.beats),
+                                "block": 0, "mode": 0, "detail": 0})
+        self.serial = 0
+        self.window = model.DEDUP_WINDOW_RESET
+        self.inserted = {}
+
+
+def case_window(rng):
+    """Dedup window edges, timed window writes and a core reset, one lookup at a time."""
+    case = Case("window")
+    run = WindowRun(case, rng)
+    hits = []
+
+    # an age at the window and one above it
+    hits.append(run.pair(5, 0x1000, window=5))
+    hits.append(run.pair(6, 0x2000))
+
+    # a negative age, below and at the window
+    hits.append(run.pair(-3, 0x3010, window=(1 << 23) - 1))
+    hits.append(run.pair(-3, 0x4010, window=0xFFFFFD))
+    hits.append(run.pair(-3, 0x5010, window=0xFFFFFC))
+
+    # a window of 0 with a serial written back
+    hits.append(run.pair(0, 0x6000, window=0))
+    hits.append(run.pair(1, 0x7000))
+    hits.append(run.pair(-1, 0x8001))
+
+    # Only the winner of the merge counts. The copy with the next serial goes to
+    # another slice, whose bank then answers with age -1, above the window, while
+    # the first copy's bank answers with age 0.
+    original = run.fresh(8, local=True)
+    run.send(original, window=0x100, serial=0x9010)
+    holder = run.fresh(2)
+    copy = run.repeat(original)
+    hits.append(run.send([holder[0], copy[0], holder[1]] + copy[1:], serial=0x9010))
+    hits.append(run.send(run.repeat(original), serial=0x9010))
+
+    # window writes against the lookup's issue, each of which decides between a hit and a miss
+    hits.append(run.timed(STEP_BEFORE, 0xA000, 0x108, 0x200, 0x10))
+    hits.append(run.timed(STEP_AFTER_CORE, 0xB000, 0x108, 0x10, 0x200))
+    hits.append(run.timed(STEP_AFTER_APB, 0xC000, 0x108, 0x200, 0x10))
+
+    # a core reset with the window programmed, after which every hit stands
+    run.reset(0x10)
+    hits.append(run.pair((1 << 23) - 1, 0x10000))
+    hits.append(run.pair(-(1 << 23), 0x900000))
+    hits.append(run.pair(-1, 0x2001))
+    hits.append(run.pair(0x11, 0x3000))
+
+    # the outcomes that the case is built around
+    stands = [step["detail"] if step["mode"] == 2 else None for step in hits]
+    assert stands == [5, None, None, 0xFFFFFD, None, 0, None, None, 1, None, None, None, None,
+                      0x7FFFFF, 0x800000, 0xFFFFFF, 0x11]
+    assert hits[12]["other"] == (2, 0x108)
+    assert all(step["detail"] for step in hits if step["mode"] != 2)
+    return case
+
+
 CASES = [case_workload, case_identical, case_repeats, case_shifted,
-         case_constant, case_tlast, case_mixed, case_single, case_apb, case_wrap]
+         case_constant, case_tlast, case_mixed, case_single, case_apb, case_wrap,
+         case_window]
 
 
 def main():
