@@ -39,6 +39,7 @@ export TOP_STAGE
 -include flow/well_taps.mk
 -include flow/sram_pads.mk
 -include flow/drc_coverage.mk
+-include flow/dedup_window.mk
 
 # landing checks, as CI runs them
 check:
