@@ -38,7 +38,7 @@ DEDUP_WINDOW_CORES ?= 2
 DEDUP_WINDOW_FLOW = $(TOP_MAKE) --no-print-directory WORK_HOME=$(DEDUP_WINDOW_SYNTH) \
   SLICE_VIEWS=$(DEDUP_WINDOW_VIEWS) NUM_CORES=$(DEDUP_WINDOW_CORES)
 
-.PHONY: eco-synth
+.PHONY: eco-synth eco-patch
 
 # synthesize the patched top as the release did, with its RTL list moved to the patched copy
 eco-synth: eco-src
@@ -56,3 +56,11 @@ eco-synth: eco-src
 	$(DEDUP_WINDOW_FLOW) VERILOG_FILES="$$patched_files" synth
 	@echo "eco-synth: netlist $(DEDUP_WINDOW_NETLIST)"
 
+# functional patch of eco-synth's netlist against the release's synthesis and the start
+# database's netlist, with the Liberty files that synthesis read
+eco-patch:
+	@liberty_files="$$($(DEDUP_WINDOW_FLOW) -s print-LIB_FILES | sed -n 's/^LIB_FILES: *//p')"; \
+	test -n "$$liberty_files" || { echo "eco-patch: the flow gives no Liberty files"; exit 1; }; \
+	$(PYTHON) scripts/eco_patch_netlist.py --patched $(DEDUP_WINDOW_NETLIST) \
+	  --release $(DEDUP_WINDOW_RELEASE_NETLIST) --start $(DEDUP_WINDOW_START_NETLIST) \
+	  --chains $(TOP_RUNS)/scan_chains.txt --liberty $$liberty_files --output $(DEDUP_WINDOW_PATCH)
