@@ -8,7 +8,9 @@ failed under the plan as it then stood, with the change that followed and the
 bench run or flow run in which you can see it covered. R17 to R21 come from a
 second review of the amended plan. R22 to R27 come from a review of the later
 change that drives the lookup broadcast straight from the lookup unit's request
-register and registers the four column answers in the lookup unit. A row of
+register and registers the four column answers in the lookup unit. R28 to R30
+come from a review of the dedup window (``DEDUP_WINDOW``), the change after
+release 1.1, against *Alkes-MMS interface* and its RTL and bench patches. A row of
 severity none gives a case that was worked through in full and held. Each
 row names the run that covered it, or says what was not run.
 
@@ -338,3 +340,51 @@ Findings
        simulation passed through all 73 chains, and flat timing in shift
        and capture met setup and hold at SS and FF (hold +32.2 ps at SS and
        +4.0 ps at FF).
+   * - R28
+     - *Alkes-MMS interface*, section Fingerprint lookup, said both that a
+       lookup issued while a window write is in progress may see either
+       value and that a write during a lookup's 8 cycles does not change its
+       outcome. The second cannot be seen at the ports, since an APB write
+       lasts at least 30 ``clk`` cycles. In ``+test=apb,window`` with seed
+       8, step kind 3, the window is 0x10, a write of 0x200 is in its setup
+       phase when the lookup of a block of age 0x108 is issued, and the core
+       takes the write one edge after the issue. The first rule allows mode
+       2, and the bench accepts only mode 0. A design that reads the window
+       at the result would meet every port rule and fail that step.
+     - minor
+     - The second sentence is taken out: each lookup is judged against one
+       value of the window, and the either-value rule stands. The bench's
+       step kind 3 still asks for the window held from the issue, which the
+       RTL patch does, so it checks the RTL's own latencies (issue 3 edges
+       after the freeing handshake, the core write 3 edges after the
+       request) beyond the port rule. Relaxing it, or an assertion in the
+       decision unit, is not made.
+     - ``+test=window`` step kind 3, on the RTL as built; nothing checks
+       the port rule alone
+   * - R29
+     - No window case turns a hit into a long-range decision. Every block of
+       the window case has ``C`` = 0, so each window miss comes out as mode
+       0 with detail ``M``. A variant that sends every hit above the window
+       to local LZ, whatever the costs, passes ``+test=apb,window`` with
+       seed 8, and under the reset window it equals the patch, which is all
+       that the other runs use.
+     - minor
+     - Proposed: a repeated block in the window case whose long-range cover
+       wins under the costs (copies over 4,096 bytes apart, as in
+       ``+test=shifted``), once with the window just below its age and once
+       with a negative age under a window below 2^23, expecting mode 1 with
+       detail ``C``. Not made yet.
+     - none yet
+   * - R30
+     - The 24-bit compare lands in the decision cycle, from ``result_age``
+       and ``held_window`` into ``decision_word`` and ``count_dedup``.
+       eco-15 keeps +427.8 ps on that cycle at SS without the 5% derate, and
+       the two synthesized netlists, with ideal clocks and no wires, add
+       about 370 ps to it, so the path may stand near zero once the derate
+       and the new cells' wires count. This is an estimate, not a shown miss.
+     - minor
+     - None until the ECO's database is timed. If it misses, the compare
+       moves into cycle 7 (+437 ps on eco-15): each column's answer compared
+       with a window copy held in the lookup unit, and four stands bits
+       registered beside ``column_rank``.
+     - not run: sign-off slack and flat timing of the ECO's database

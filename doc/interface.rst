@@ -416,10 +416,9 @@ does not stand in for it. So:
   back to an earlier value can give.
 
 A write to ``DEDUP_WINDOW`` applies to every lookup issued after the write
-completes, as a cost write does; a lookup issued while the write is in
-progress may see either value. The lookup keeps the window that it was issued
-with until its decision, so a write during the 8 cycles of a lookup does not
-change that lookup's outcome. A core reset sets the window back to 0xFFFFFF.
+completes, as a cost write does, and a lookup issued while the write is in
+progress may see either value. Each lookup is judged against one value of the
+window. A core reset sets the window back to 0xFFFFFF.
 
 A bank entry is replaced by every later insert into that bank with equal
 fingerprint bits 7:0. Since the slice that takes a block is not visible, a

@@ -34,6 +34,22 @@ and lvs wells, below), with 28 checks passing (runs/*/signoff_release.txt).
 rtl/ and tb/ are locked as released (`signoff lock`); a later functional change
 comes as an ECO on these databases.
 
+## Next change: the dedup window (release 1.2, in progress)
+
+Release 1.2 adds `DEDUP_WINDOW` (0x038), which limits the age of a dedup
+reference to the depth of the encoder's block store (*Alkes-MMS interface*,
+Fingerprint lookup). It is made as an all-layer ECO on release 1.1's top
+database, eco-15, with rtl/ and tb/ left as released. What stands so far:
+the specification, the reference model and its window case, the RTL and bench
+patches in eco/dedup_window/ (48 flops added), `make eco-src` (the patched
+copy), `make eco-synth` (the patched top synthesized as release 1.1's was) and
+`make eco-patch` (the functional patch against eco-15: 48 registers added, 52
+whose cones change, 698 cells to add and 345 that go dead), and review rows
+R28 to R30. On a patched copy the bench passed its twelve runs, among them the
+window cases; the window case fails on release 1.1's RTL. The ECO on the
+database, its sign-off configuration and its runs are not made yet, and
+nothing of release 1.2 is signed off.
+
 ## Targets and results
 
 The figures come from `make signoff` at commit 6c18eb4
@@ -164,6 +180,7 @@ limitations, and release 1.0, which it supersedes.
 | signoff/ | sign-off configurations and the locked limits |
 | doc/ | specification, plan, review table, integration notes |
 | runs/ | run table (runs.csv), run records, pictures and report excerpts |
+| eco/ | patches of a change made as an ECO on a released database, applied by make to a copy |
 
 ## Building and testing
 
