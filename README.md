@@ -47,8 +47,13 @@ copy), `make eco-synth` (the patched top synthesized as release 1.1's was) and
 whose cones change, 698 cells to add and 345 that go dead), and review rows
 R28 to R30. On a patched copy the bench passed its twelve runs, among them the
 window cases; the window case fails on release 1.1's RTL. The ECO on the
-database, its sign-off configuration and its runs are not made yet, and
-nothing of release 1.2 is signed off.
+database (`make eco-dedup`: the patch, scan and clock of the new flops, their
+placement with every start cell locked, routing of the changed nets with every
+other wire held, repair, fill) and its sign-off configuration
+(signoff/alkes_mms_dedup.toml) are written but not finished: the routing of the
+changed nets had not come to zero violations (70 to 95 left after 8 to 10
+passes in each attempt), so no ECO database exists, nothing of it has been
+judged, and nothing of release 1.2 is signed off.
 
 ## Targets and results
 
