@@ -18,7 +18,7 @@ cases:
 	$(PYTHON) model/gen_cases.py
 
 # function: design and bench at both levels
-bench:
+bench: design-src
 	signoff run signoff/alkes_mms.toml --only lock,design,bench
 	signoff run signoff/alkes_slice.toml --only lock,design,bench
 
@@ -40,6 +40,7 @@ export TOP_STAGE
 -include flow/sram_pads.mk
 -include flow/drc_coverage.mk
 -include flow/dedup_window.mk
+-include flow/design_src.mk
 
 # landing checks, as CI runs them
 check:

@@ -1,36 +1,36 @@
 {
   "top": "alkes_mms",
   "files": [
-    "rtl/alkes_gear_pkg.sv",
-    "rtl/alkes_analysis.sv",
-    "rtl/alkes_apb.sv",
-    "rtl/alkes_clock_gate.sv",
-    "rtl/alkes_clock_mux.sv",
-    "rtl/alkes_column_bank.sv",
-    "rtl/alkes_crc64.sv",
-    "rtl/alkes_decision.sv",
-    "rtl/alkes_descriptor_queue.sv",
-    "rtl/alkes_distributor.sv",
-    "rtl/alkes_egress_queue.sv",
-    "rtl/alkes_feeder.sv",
-    "rtl/alkes_fingerprint.sv",
-    "rtl/alkes_hash.sv",
-    "rtl/alkes_ingress.sv",
-    "rtl/alkes_lookup.sv",
-    "rtl/alkes_matcher.sv",
-    "rtl/alkes_mms.sv",
-    "rtl/alkes_regfile_128x64.sv",
-    "rtl/alkes_reset_test.sv",
-    "rtl/alkes_sampler.sv",
-    "rtl/alkes_slice.sv",
-    "rtl/alkes_slice_control.sv",
-    "rtl/alkes_slice_ingress.sv",
-    "rtl/alkes_slice_summary.sv",
-    "rtl/alkes_sram_256x128.sv",
-    "rtl/alkes_sram_256x64.sv",
-    "rtl/alkes_sram_64x256.sv",
-    "rtl/alkes_sync2.sv",
-    "rtl/alkes_verify.sv"
+    "build/src/rtl/alkes_gear_pkg.sv",
+    "build/src/rtl/alkes_analysis.sv",
+    "build/src/rtl/alkes_apb.sv",
+    "build/src/rtl/alkes_clock_gate.sv",
+    "build/src/rtl/alkes_clock_mux.sv",
+    "build/src/rtl/alkes_column_bank.sv",
+    "build/src/rtl/alkes_crc64.sv",
+    "build/src/rtl/alkes_decision.sv",
+    "build/src/rtl/alkes_descriptor_queue.sv",
+    "build/src/rtl/alkes_distributor.sv",
+    "build/src/rtl/alkes_egress_queue.sv",
+    "build/src/rtl/alkes_feeder.sv",
+    "build/src/rtl/alkes_fingerprint.sv",
+    "build/src/rtl/alkes_hash.sv",
+    "build/src/rtl/alkes_ingress.sv",
+    "build/src/rtl/alkes_lookup.sv",
+    "build/src/rtl/alkes_matcher.sv",
+    "build/src/rtl/alkes_mms.sv",
+    "build/src/rtl/alkes_regfile_128x64.sv",
+    "build/src/rtl/alkes_reset_test.sv",
+    "build/src/rtl/alkes_sampler.sv",
+    "build/src/rtl/alkes_slice.sv",
+    "build/src/rtl/alkes_slice_control.sv",
+    "build/src/rtl/alkes_slice_ingress.sv",
+    "build/src/rtl/alkes_slice_summary.sv",
+    "build/src/rtl/alkes_sram_256x128.sv",
+    "build/src/rtl/alkes_sram_256x64.sv",
+    "build/src/rtl/alkes_sram_64x256.sv",
+    "build/src/rtl/alkes_sync2.sv",
+    "build/src/rtl/alkes_verify.sv"
   ],
   "inc": [],
   "clocks": [

@@ -27,8 +27,8 @@ TOP_MAKE        = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=
 .PHONY: top-synth top-floorplan top-place top-grt top-cts top-route top-final top-clock-report \
         top-views top-bumps top-picture top-picture-final top-clean
 
-# synthesis, with the slices as black boxes
-top-synth:
+# synthesis of the patched sources (flow/design_src.mk), with the slices as black boxes
+top-synth: design-src
 	$(TOP_MAKE) synth
 
 # floorplan, slice placement, pins and power grid

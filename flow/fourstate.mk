@@ -6,12 +6,13 @@ FOURSTATE_BROKEN_FLOP = u_egress_queue.out_valid
 
 .PHONY: fourstate fourstate-selftest
 
-fourstate:
-	FLOW_HOME=$(FLOW_HOME) bash scripts/fourstate.sh $(FOURSTATE_DIR)/rtl
+# the design's sources, patched (flow/design_src.mk)
+fourstate: design-src
+	FLOW_HOME=$(FLOW_HOME) FOURSTATE_RTL_DIR=build/src/rtl bash scripts/fourstate.sh $(FOURSTATE_DIR)/rtl
 
 # The same check on a copy without the reset of one control flop must fail in the bench.
-fourstate-selftest:
-	@FLOW_HOME=$(FLOW_HOME) bash scripts/fourstate.sh $(FOURSTATE_DIR)/broken $(FOURSTATE_BROKEN_FLOP); \
+fourstate-selftest: design-src
+	@FLOW_HOME=$(FLOW_HOME) FOURSTATE_RTL_DIR=build/src/rtl bash scripts/fourstate.sh $(FOURSTATE_DIR)/broken $(FOURSTATE_BROKEN_FLOP); \
 	status=$$?; \
 	if [ $$status -eq 1 ]; then \
 		echo "fourstate-selftest: the copy without the reset of $(FOURSTATE_BROKEN_FLOP) fails, as it must"; \

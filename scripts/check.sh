@@ -36,6 +36,9 @@ finish() {
 
 rm -f build/check/*.rc
 
+# the design's sources, release 1.1 with the patches in eco/ applied
+make design-src > build/check/design_src.log 2>&1 || { cat build/check/design_src.log; echo "check: design-src FAILED"; exit 1; }
+
 # function at both levels, and the slice flow through placement, side by side
 start function_top signoff run signoff/alkes_mms.toml --only lock,design,bench,mutants,coverage
 start function_slice signoff run signoff/alkes_slice.toml --only lock,design,bench,mutants,coverage

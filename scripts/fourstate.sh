@@ -29,7 +29,9 @@ mkdir -p "$output_dir" || fail_to_run "cannot create $output_dir"
 rm -f "$output_dir"/alkes_mms.v "$output_dir"/sim.vvp "$output_dir"/*.log
 
 # Elaborate the RTL into a plain netlist
-export FOURSTATE_RTL="rtl/alkes_gear_pkg.sv $(ls rtl/*.sv | grep -v '^rtl/alkes_gear_pkg.sv$' | tr '\n' ' ')"
+rtl_dir=${FOURSTATE_RTL_DIR:-rtl}
+[ -f "$rtl_dir/alkes_gear_pkg.sv" ] || fail_to_run "no RTL in $rtl_dir"
+export FOURSTATE_RTL="$rtl_dir/alkes_gear_pkg.sv $(ls "$rtl_dir"/*.sv | grep -v "^$rtl_dir/alkes_gear_pkg.sv\$" | tr '\n' ' ')"
 export FOURSTATE_MACROS="models/fakeram7_64x256.sv models/fakeram_256x128.sv models/fakeram_256x64.sv models/fakeregfile_128x64.sv"
 export FOURSTATE_NETLIST=$output_dir/alkes_mms.v
 export FOURSTATE_CUT_RESET=$cut_reset

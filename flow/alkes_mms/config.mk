@@ -21,7 +21,7 @@ export SYNTH_SLANG_ARGS   = --no-implicit-memories
 TOP_MODULES = alkes_mms alkes_reset_test alkes_ingress alkes_distributor alkes_column_bank \
               alkes_lookup alkes_decision alkes_egress_queue alkes_descriptor_queue alkes_apb \
               alkes_sync2 alkes_clock_mux alkes_clock_gate
-export VERILOG_FILES     ?= $(foreach module,$(TOP_MODULES),$(ALKES_ROOT)/rtl/$(module).sv)
+export VERILOG_FILES     ?= $(foreach module,$(TOP_MODULES),$(ALKES_ROOT)/build/src/rtl/$(module).sv)
 export SDC_FILE           = $(ALKES_ROOT)/constraints/alkes_mms.sdc
 export ADDITIONAL_LEFS    = $(SLICE_VIEWS)/alkes_slice.lef
 export ADDITIONAL_LIBS    = $(SLICE_VIEWS)/alkes_slice_$(SLICE_CORNER).lib
