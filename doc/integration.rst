@@ -183,8 +183,8 @@ every corner. eco-15 meets both at SS and FF. Inside each slice, the clock
 pin's insertion is 252.7 to 255.8 ps at SS and 168.6 to 171.1 ps at FF, with
 57.9 ps and 42.3 ps of skew, the pin's driver counted (eco-15).
 
-``clk`` must keep running while ``rst_n`` is low, and ``apb_pclk`` while
-``apb_presetn`` is low.
+*Alkes-MMS interface*, section Resets, gives when ``clk`` and ``apb_pclk``
+must run and when you may stop them.
 
 Resets
 ------

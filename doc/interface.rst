@@ -203,7 +203,7 @@ table gives the limits on what it can hold.
      - the beat is sent to its slice
    * - slice
      - 4 blocks
-     - the first beat of a block is accepted
+     - the first beat of a block leaves the ingress buffer
      - the block's decision enters the decision queue
    * - staging of a slice
      - 64 beats
@@ -228,7 +228,8 @@ block's table accesses to finish, and 256 to clear. No count changes.
 
 With eight streams interleaved beat by beat and ``out_ready`` held at 1, the
 engine sustains at least 31 bytes per cycle at ``HASH_LANES`` = 4. With fewer
-streams, the rate is about 4 bytes per cycle for each stream that has data.
+streams, it sustains at least 3.6 bytes per cycle for each stream that has
+data.
 
 The decision word
 -----------------
@@ -395,7 +396,7 @@ and the age (the looked-up serial minus the stored serial, modulo 2^48) lies
 from -2^23 to 2^23 - 1 as a signed number. An older entry is ignored, so a
 reference never names the wrong block after the 24-bit serial field wraps.
 When several banks hit, the answer with the smallest signed age wins, which is
-the most recent block with that fingerprint.
+the most recent of the blocks that hit.
 
 Dedup window (release 1.2 and later). The encoder can resolve a dedup
 reference only while the referenced block is still in its block store, whose
@@ -424,7 +425,8 @@ A bank entry is replaced by every later insert into that bank with equal
 fingerprint bits 7:0. Since the slice that takes a block is not visible, a
 lookup is only sure to hit when no block with another fingerprint of equal
 bits 7:0 was inserted after the most recent block with its fingerprint. In any
-other case the lookup may hit that block or miss, and both outcomes are
+other case the lookup may hit that block, hit an earlier block with that
+fingerprint whose entry survives in another bank, or miss, and each outcome is
 correct.
 
 The lookup result is ready exactly 8 core cycles after the lookup is issued,
@@ -458,7 +460,8 @@ the clock-domain handshake. Unused bits read as 0.
      - ``STATUS``
      - RO
      - 0
-     - Bits 7:0: slice ``s`` holds a block from its first beat until its decision enters the queue
+     - Bits 7:0: slice ``s`` holds a block from when its first beat leaves
+       the ingress buffer until its decision enters the queue
    * - 0x008
      - ``COST_LITERAL``
      - RW
@@ -531,8 +534,8 @@ or window write applies to every lookup issued after the write completes.
 
 Bits that ``apb_pstrb`` leaves clear are not written. An access completes with
 ``apb_pslverr`` set, with no effect and ``apb_prdata`` 0, when its address is
-not in the table, when it writes a read-only register, or when the core is in
-reset or clearing.
+not in the table, when it is a write to a read-only register, whatever
+``apb_pstrb``, or when the core is in reset or clearing.
 
 APB timing
 ~~~~~~~~~~
@@ -571,8 +574,11 @@ the pin.
      - The first access waits until the core's acknowledge is low.
 
 ``clk`` must run while ``rst_n`` is low, and ``apb_pclk`` while
-``apb_presetn`` is low. Either reset may come alone, at any time, and the
-other domain goes on:
+``apb_presetn`` is low. ``apb_pclk`` may stop between accesses, and ``clk``
+while no block, decision or APB access is in flight and the core is not
+clearing.
+
+Either reset may come alone, at any time, and the other domain goes on:
 
 - A core reset during an APB access makes the core acknowledge it with an
   error, and the access completes with ``apb_pslverr``. Every access while the
@@ -581,9 +587,9 @@ other domain goes on:
 - An APB reset during an access abandons the transfer. The core may or may
   not have performed it. The core keeps every register.
 - After a core reset, an access whose setup phase begins once ``in_tready``
-  has risen is performed normally. After an APB reset, an access in the first
-  cycle after the reset ends is performed normally, after a wait for the
-  acknowledge.
+  has risen is performed normally. After an APB reset, an access whose setup
+  phase begins in the first ``apb_pclk`` cycle after ``apb_presetn`` rises is
+  performed normally, after a wait for the acknowledge.
 - The core reset never forces the acknowledge, or the response held with it,
   to a constant. While the core is in reset or clearing, every new request is
   acknowledged with an error response, and the acknowledge falls when the
