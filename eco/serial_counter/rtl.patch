@@ -18,10 +18,12 @@
  
    logic [7:0]   active;
    logic [7:0]   full;
-@@ -60,6 +64,15 @@
+@@ -60,11 +64,22 @@
    logic         head_short;
    logic         head_lost;
    logic         new_block;
+-  logic [47:0]  serial_written;
+-  logic         serial_write;
 +
 +  logic [7:0]   port_open;
 +  logic [7:0]   port_full;
@@ -30,40 +32,52 @@
 +  logic         port_first;
 +  logic         port_end;
 +  logic         first_beat;
-+  logic [47:0]  serial_advanced;
-   logic [47:0]  serial_written;
-   logic         serial_write;
++  logic [47:0]  serial_count;
++  logic         serial_pending;
    logic         serial_carry;
-@@ -97,6 +110,8 @@
+-  logic [23:0]  serial_low_next;
+-  logic [23:0]  serial_high_next;
++  logic [3:0]   serial_write_lo_q;
++  logic [1:0]   serial_write_hi_q;
++  logic [31:0]  serial_wdata_q;
++  logic         serial_write_q;
++  logic [47:0]  serial_taken;
+ 
+   // skid buffer with a registered ready
+   assign accept = in_tvalid && in_tready;
+@@ -97,6 +112,8 @@
      skid_data <= in_tdata;
      skid_last <= in_tlast;
      skid_tid <= in_tid;
 +    skid_first <= port_first;
-+    skid_serial <= serial_value;
++    skid_serial <= serial_taken;
    end
  
    // head register
-@@ -114,6 +129,8 @@
+@@ -114,6 +131,8 @@
      head_last <= skid_valid ? skid_last : in_tlast;
      head_tid <= next_tid;
      head_tid_onehot <= 8'b1 << next_tid;
 +    head_first <= skid_valid ? skid_first : port_first;
-+    head_serial <= skid_valid ? skid_serial : serial_value;
++    head_serial <= skid_valid ? skid_serial : serial_taken;
    end
  
    // look up the head beat's stream
-@@ -165,11 +182,64 @@
+@@ -165,43 +184,90 @@
      end
    end
  
 -  // serial counter, a register write wins over the advance
+-  // The counter advances in two halves, with the carry between them kept
+-  // as a flag, so that no 48-bit carry chain sits behind the beat decision.
 +  // Port-side stream table: the same block boundaries as the stream table above,
 +  // kept for the beats as the port accepts them, so that a first beat is known on
 +  // acceptance. The beat in the skid register and the beat in the head register
 +  // are accepted but not yet counted in the stream table above.
 +  assign in_tid_onehot = 8'b1 << in_tid;
 +
-+  always_comb begin
+   always_comb begin
+-    serial_written = serial_value;
 +    port_first = 1'b1;
 +    port_end = in_tlast;
 +    for (int t = 0; t < 8; t++) begin
@@ -94,55 +108,74 @@
 +    end
 +  end
 +
-+  // Serial counter. It advances when the port accepts a first beat, and that block
-+  // takes the value before the advance, which travels with the beat through the
-+  // skid and head registers. A register write replaces its bytes of the advanced
-+  // value, so that the bits it leaves go on counting.
-   // The counter advances in two halves, with the carry between them kept
-   // as a flag, so that no 48-bit carry chain sits behind the beat decision.
-+  assign serial_low_next = serial_value[23:0] + 24'd1;
-+  assign serial_high_next = serial_value[47:24] + 24'd1;
-+
-   always_comb begin
--    serial_written = serial_value;
-+    serial_advanced = serial_value;
-+    if (first_beat) begin
-+      serial_advanced[23:0] = serial_low_next;
-+      if (serial_carry) begin
-+        serial_advanced[47:24] = serial_high_next;
-+      end
-+    end
-+  end
++  // Serial counter. A block takes the counter's value in the cycle in which the port
++  // accepts its first beat, and the value travels with the beat through the skid and
++  // head registers. The advance follows one cycle later from a register, and so does a
++  // register write, so that no carry chain sits behind the port. The block accepted in
++  // the cycle in which a write is applied takes the written value, and the bits that a
++  // write leaves go on counting.
++  // The counter advances in two halves, with the carry between them kept as a flag.
++  assign serial_value[23:0] = serial_count[23:0] + {23'd0, serial_pending};
++  assign serial_value[47:24] = serial_count[47:24] + {23'd0, serial_pending && serial_carry};
++  assign serial_write_q = (serial_write_lo_q != 4'b0) || (serial_write_hi_q != 2'b0);
 +
 +  always_comb begin
-+    serial_written = serial_advanced;
++    serial_taken = serial_value;
      for (int b = 0; b < 4; b++) begin
-       if (serial_write_lo[b]) begin
-         serial_written[8*b +: 8] = serial_wdata[8*b +: 8];
-@@ -183,8 +253,6 @@
+-      if (serial_write_lo[b]) begin
+-        serial_written[8*b +: 8] = serial_wdata[8*b +: 8];
++      if (serial_write_lo_q[b]) begin
++        serial_taken[8*b +: 8] = serial_wdata_q[8*b +: 8];
+       end
+     end
+     for (int b = 0; b < 2; b++) begin
+-      if (serial_write_hi[b]) begin
+-        serial_written[32 + 8*b +: 8] = serial_wdata[8*b +: 8];
++      if (serial_write_hi_q[b]) begin
++        serial_taken[32 + 8*b +: 8] = serial_wdata_q[8*b +: 8];
+       end
+     end
    end
  
-   assign serial_write = (serial_write_lo != 4'b0) || (serial_write_hi != 2'b0);
+-  assign serial_write = (serial_write_lo != 4'b0) || (serial_write_hi != 2'b0);
 -  assign serial_low_next = serial_value[23:0] + 24'd1;
 -  assign serial_high_next = serial_value[47:24] + 24'd1;
- 
+-
    always_ff @(posedge clk) begin
      if (!rst_n) begin
-@@ -193,11 +261,8 @@
-     end else if (serial_write) begin
-       serial_value <= serial_written;
-       serial_carry <= serial_written[23:0] == 24'hffffff;
+-      serial_value <= 48'd0;
++      serial_count <= 48'd0;
+       serial_carry <= 1'b0;
+-    end else if (serial_write) begin
+-      serial_value <= serial_written;
+-      serial_carry <= serial_written[23:0] == 24'hffffff;
 -    end else if (new_block) begin
 -      serial_value[23:0] <= serial_low_next;
 -      if (serial_carry) begin
 -        serial_value[47:24] <= serial_high_next;
--      end
-+    end else if (first_beat) begin
-+      serial_value <= serial_advanced;
-       serial_carry <= serial_value[23:0] == 24'hfffffe;
++      serial_pending <= 1'b0;
++      serial_write_lo_q <= 4'b0;
++      serial_write_hi_q <= 2'b0;
++    end else begin
++      if (serial_pending || serial_write_q) begin
++        serial_count <= serial_taken;
++        serial_carry <= serial_taken[23:0] == 24'hffffff;
+       end
+-      serial_carry <= serial_value[23:0] == 24'hfffffe;
++      serial_pending <= first_beat;
++      serial_write_lo_q <= serial_write_lo;
++      serial_write_hi_q <= serial_write_hi;
      end
    end
-@@ -214,7 +279,7 @@
+ 
++  always_ff @(posedge clk) begin
++    serial_wdata_q <= serial_wdata;
++  end
++
+   // descriptor halves
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+@@ -214,7 +280,7 @@
    end
  
    always_ff @(posedge clk) begin
@@ -151,7 +184,7 @@
      desc_close_data <= {head_lost, head_short, head_count};
    end
  
-@@ -224,4 +289,8 @@
+@@ -224,4 +290,8 @@
    assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n, 8)) go |-> (head_count != 9'd511) || head_end)
      else $error("block passed 512 beats");
  

@@ -135,6 +135,16 @@ proc clock_balance::items {tree_min tree_max} {
   set items {}
   dict for {leaf pins} [leaves] {
     lassign [span $pins] early late
+
+    # Count the registers of leaves below this one in its late arrival. A leaf buffer
+    # can feed a repeater that the clock net repair put on a long leaf net, and a delay
+    # in front of the upper leaf delays both. Judged by its own registers alone, on
+    # cts-16 the upper leaf and the repeater were each delayed, every round, and the
+    # block's latest sink rose from 614.7 to 936.8 ps.
+    set below [lindex [cone [pin_of $leaf Y]] 0]
+    if {[llength $below] > [llength $pins]} {
+      set late [lindex [span $below] 1]
+    }
     lappend items [list leaf $leaf $early $late]
   }
   foreach pin [get_pins u_slice_*/clk] {

@@ -202,6 +202,12 @@ proc rehang_far_sinks {reach max_fanout kinds} {
           if {$other eq $net || [dict get $counts $other] >= $max_fanout} {
             continue
           }
+
+          # Skip the clock net repair's repeaters, which stand at the far end of a long
+          # leaf net: registers hung on them on cts-16 came 60 to 80 ps after the rest.
+          if {[string match wire* [[lindex [dict get $leaves $other] 0] getName]]} {
+            continue
+          }
           lassign [[lindex [dict get $leaves $other] 0] getLocation] other_x other_y
           set other_distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
           if {$other_distance <= $best_distance} {
