@@ -4,7 +4,7 @@ set mode func
 if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) ne ""} {
   set mode $::env(SIGNOFF_MODE)
 }
-if {$mode ni {func shift capture}} {
+if {$mode ni {func shift capture switch}} {
   error "unknown mode $mode"
 }
 
@@ -15,16 +15,21 @@ set egress_outputs [get_ports {out_valid out_decision[*]}]
 set apb_inputs [get_ports {apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*] apb_pstrb[*] apb_pprot[*]}]
 set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 
-# Hold scan_mode and scan_en at the mode's values. The flow sets FLOW_TEST_PINS_FREE to
-# leave them free instead, so that repair buffers their nets, which reach every clock gate,
-# and then times nothing from them.
+# Hold scan_mode and scan_en at the mode's values, where an enable value of "free" leaves
+# scan_en to be timed. The flow sets FLOW_TEST_PINS_FREE to leave them free instead, so
+# that repair buffers their nets, which reach every clock gate, and then times nothing
+# from them.
 proc hold_test_controls {mode_value enable_value} {
   if {[info exists ::env(FLOW_TEST_PINS_FREE)] && $::env(FLOW_TEST_PINS_FREE)} {
     set_false_path -from [get_ports scan_mode]
-    set_false_path -from [get_ports scan_en]
+    if {$enable_value ne "free"} {
+      set_false_path -from [get_ports scan_en]
+    }
   } else {
     set_case_analysis $mode_value [get_ports scan_mode]
-    set_case_analysis $enable_value [get_ports scan_en]
+    if {$enable_value ne "free"} {
+      set_case_analysis $enable_value [get_ports scan_en]
+    }
   }
 }
 
@@ -79,8 +84,10 @@ if {$mode eq "func"} {
     set_clock_uncertainty -hold 8 [get_clocks scan_clk$phase]
   }
 
-  # Select the test clocks, shifting only in shift mode
-  hold_test_controls 1 [expr {$mode eq "shift" ? 1 : 0}]
+  # Select the test clocks, shifting only in shift mode. In switch mode scan_en is free,
+  # so that its paths to every scan flop, clock gate and SRAM enable are timed.
+  set enable_value [dict get {shift 1 capture 0 switch free} $mode]
+  hold_test_controls 1 $enable_value
 
 }
 
@@ -192,7 +199,10 @@ if {$mode eq "func"} {
   # clk and apb_pclk stand deselected behind the test clock muxes and time nothing
   set edge_inputs [get_ports {in_tvalid in_tdata[*] in_tlast in_tid[*] out_ready
     apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*] apb_pstrb[*] apb_pprot[*]
-    scan_mode scan_en}]
+    scan_mode}]
+  if {$mode ne "switch"} {
+    lappend edge_inputs {*}[get_ports scan_en]
+  }
   set edge_outputs [get_ports {in_tready out_valid out_decision[*] apb_prdata[*] apb_pready
     apb_pslverr}]
   set_input_delay {*}$outside -min 0 $edge_inputs
@@ -229,6 +239,16 @@ if {$mode eq "func"} {
       set_output_delay {*}$outside -min 0 $outs
       set_output_delay {*}$outside -max 4000 $outs
     }
+  }
+
+  # Let scan_en change from 0.5 to 1.0 ns after the rising edge of scan_clk3 at the pin,
+  # so that every column takes the new value on its next rising edge, column 0 first at
+  # 2.5 ns after scan_clk3 and column 3 last at 10 ns. The window counts from the tester's
+  # edge at the pin, not from the registers' mean arrival. Its start keeps hold in
+  # column 3 and its end leaves setup time in column 0 for the slices' enable trees.
+  if {$mode eq "switch"} {
+    set_input_delay -clock scan_clk3 -min 500 [get_ports scan_en]
+    set_input_delay -clock scan_clk3 -max 1000 [get_ports scan_en]
   }
 
   # resets

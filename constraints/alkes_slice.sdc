@@ -24,6 +24,11 @@ switch -- $slice_mode {
     set setup_uncertainty 300
     set scan_enable 0
   }
+  switch {
+    set slice_period 10000
+    set setup_uncertainty 300
+    set scan_enable free
+  }
   default {
     error "alkes_slice.sdc: unknown mode $slice_mode"
   }
@@ -43,8 +48,11 @@ set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeram7_64x
 set_timing_derate -cell_delay -early 0.90 $sram_cells
 set_timing_derate -cell_delay -late 1.10 $sram_cells
 
-# Hold scan_en for the mode, since the slice has no scan_mode pin and each mode fixes the enable.
-set_case_analysis $scan_enable [get_ports scan_en]
+# Hold scan_en for the mode, since the slice has no scan_mode pin and each mode fixes the
+# enable. The switch mode leaves it free to time its paths.
+if {$scan_enable ne "free"} {
+  set_case_analysis $scan_enable [get_ports scan_en]
+}
 
 # port drivers and loads
 set data_inputs [all_inputs -no_clocks]
@@ -100,7 +108,19 @@ set_output_delay {*}$outside -min 0 $lookup_outputs
 
 # scan
 set scan_inputs [get_ports {scan_en scan_in[*]}]
+if {$slice_mode eq "switch"} {
+  set scan_inputs [get_ports {scan_in[*]}]
+}
 set_input_delay {*}$outside -max $outside_delay $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
 set_output_delay {*}$outside -max $outside_delay [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+
+# The top changes scan_en from 0.5 to 1.0 ns after the rising edge of column 3's clock.
+# It reaches a slice of column 3 at least 100 ps after that column's mean clock arrival,
+# and leaves a slice of column 0 20% of the period for its enable tree, whose chain of
+# repair buffers takes over 1 ns at SS.
+if {$slice_mode eq "switch"} {
+  set_input_delay {*}$outside -max [expr {0.8 * $slice_period}] [get_ports scan_en]
+  set_input_delay {*}$outside -min 100 [get_ports scan_en]
+}

@@ -80,7 +80,8 @@ Port budgets, drivers and loads
 Budgets count from the mean arrival of the clock at the block's registers,
 which the SDC of each mode gives as a reference pin. The block takes the rest
 of the cycle. Your logic must deliver inputs and take outputs within the
-outside share.
+outside share. ``scan_en`` is the exception: its window counts from the
+tester's edge of ``scan_clk3`` at the pin (see Scan below).
 
 .. list-table::
    :header-rows: 1
@@ -105,16 +106,21 @@ outside share.
      - ``apb_pclk``
      - 4.0 ns
      - 6.0 ns
-   * - ``in_*``, ``out_*``, ``apb_*``, ``scan_mode``, ``scan_en``
-     - shift, capture
+   * - ``in_*``, ``out_*``, ``apb_*``, ``scan_mode``
+     - shift, capture, switch
      - ``scan_clk0``
      - 4.0 ns
      - 6.0 ns
    * - ``scan_in``, ``scan_out`` of column ``c``
-     - shift, capture
+     - shift, capture, switch
      - ``scan_clkc``
      - 4.0 ns
      - 6.0 ns
+   * - ``scan_en``
+     - switch
+     - ``scan_clk3``, ideal edge at the pin
+     - changes from 0.5 to 1.0 ns after the rising edge
+     - 1.5 ns until the next rising edge of ``scan_clk0``
    * - ``rst_n``, ``apb_presetn``
      - every mode
      - none
@@ -234,6 +240,10 @@ The block has full scan with synchronous resets and clock gating. Hold
      - 1
      - 0
      - ``scan_clk0`` to ``scan_clk3``
+   * - switch
+     - 1
+     - changes
+     - ``scan_clk0`` to ``scan_clk3``
 
 ``scan_mode`` is static. It selects the test clocks through a mux at each
 column's clock root and at the top's core and APB roots. ``scan_en`` forces
@@ -290,6 +300,62 @@ lines between ``chain N`` and ``end``:
 The top's file names each slice cell by its full path
 (``u_slice_3/...``). The slice's file gives ``clk`` as the clock, which in
 the block is the test clock of the slice's column.
+
+Change ``scan_en`` only in the quarter period between a rising edge of
+``scan_clk3`` and the next rising edge of ``scan_clk0``, within the window
+that Port budgets gives. Each column then takes the new value on its own
+next rising edge, column 0 (with the top) 2.5 ns after ``scan_clk3``, column 1
+after 5.0 ns, column 2 after 7.5 ns and column 3 after 10 ns. All four
+therefore switch between shift and capture in the same tester cycle, the one
+that begins with ``scan_clk0``. A change at any other time reaches some
+columns a cycle later than others. The window's start protects hold in
+column 3, whose clock edge it follows, and its end leaves setup time in
+column 0, whose edge comes next.
+
+The SDC of the switch mode times this change: ``scan_mode`` is held at 1,
+``scan_en`` is free and launched by ``scan_clk3``, and every other port is
+constrained as in shift and capture. ``make scan-enable`` reports the delay
+of ``scan_en`` from the pin to the enable pins of each column (every scan
+flop's ``SE``, every clock gate's ``SE`` and every SRAM enable) on the flat
+design, with the worst slack of the paths from ``scan_en``. The delays
+include the input's driver. Inside a slice, the enable takes 13.7 ps to the
+nearest scan flop at FF and 1,173.6 ps to the farthest SRAM enable at SS,
+from the slice's pin (``make scan-enable FLAT_LEVEL=slice`` on the routed
+slice of the present build, whose excerpt is kept with the slice's runs).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Shortest delay at FF (ps)
+     - Longest delay at SS (ps)
+     - Hold slack at FF (ps)
+     - Setup slack at SS (ps)
+     - Run
+   * - 0 (slices 0 and 1, the top)
+     - not measured yet
+     - not measured yet
+     - not measured yet
+     - not measured yet
+     - make scan-enable on the final databases
+   * - 1 (slices 2 and 3)
+     - not measured yet
+     - not measured yet
+     - not measured yet
+     - not measured yet
+     - make scan-enable on the final databases
+   * - 2 (slices 4 and 5)
+     - not measured yet
+     - not measured yet
+     - not measured yet
+     - not measured yet
+     - make scan-enable on the final databases
+   * - 3 (slices 6 and 7)
+     - not measured yet
+     - not measured yet
+     - not measured yet
+     - not measured yet
+     - make scan-enable on the final databases
 
 Power
 -----
@@ -417,7 +483,8 @@ netlist, a wrong abstract and a shortened chain.
        otherwise the flow's ``6_final.spef`` for every corner, as the
        manifest states. The kit has one RC set, so the three are the same.
    * - SDC
-     - ``NAME_func.sdc``, ``NAME_shift.sdc``, ``NAME_capture.sdc``
+     - ``NAME_func.sdc``, ``NAME_shift.sdc``, ``NAME_capture.sdc``,
+       ``NAME_switch.sdc``
      - the constraints resolved on the final database, with the drivers and
        loads above
    * - chain definitions
@@ -431,8 +498,8 @@ netlist, a wrong abstract and a shortened chain.
 The hand-off refuses a chain definition or an IR report that was made from
 another database, so it must run after ``make chains`` and after sign-off's
 IR checks in func and shift on the same databases. The Liberty views are of
-func only. Time shift and capture at the chip level with the netlist, the
-SPEF and the SDC of those modes.
+func only. Time shift, capture and switch at the chip level with the netlist,
+the SPEF and the SDC of those modes.
 
 ``make signoff`` at 317ae17 wrote an earlier form of these views from eco-5
 and route-6. Do not use its top SDC files, which left ``scan_mode`` and

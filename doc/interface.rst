@@ -628,3 +628,12 @@ With ``scan_mode`` at 1, column ``c`` (slices ``2c`` and ``2c + 1``) runs on
 are open and SRAM chip enables are held off while ``scan_en`` is 1. Each chain
 holds at most 800 flops, and the chain definitions give every chain's length
 and flop order.
+
+``scan_en`` may change only after a rising edge of ``scan_clk3`` and before the
+next rising edge of ``scan_clk0``, within the window given in *Alkes-MMS
+integration notes*, section Port budgets. The top and every column then take
+the new value on their next rising edge, in the order of the phases, so a
+change from shift to capture or back takes effect in all of them in the same
+tester cycle, the one that begins with ``scan_clk0``. The last shift edge of
+column ``c`` before a capture is therefore the ``scan_clkc`` edge that
+precedes the change, and the capture edge is the next one.

@@ -288,25 +288,26 @@ Clocks, modes and resets
      - APB slave
    * - ``scan_clk0``
      - 10 ns, rising at 0
-     - shift, capture
+     - shift, capture, switch
      - top core and APB roots, slices 0 and 1
    * - ``scan_clk1``
      - 10 ns, rising at 2.5 ns
-     - shift, capture
+     - shift, capture, switch
      - slices 2 and 3
    * - ``scan_clk2``
      - 10 ns, rising at 5.0 ns
-     - shift, capture
+     - shift, capture, switch
      - slices 4 and 5
    * - ``scan_clk3``
      - 10 ns, rising at 7.5 ns
-     - shift, capture
+     - shift, capture, switch
      - slices 6 and 7
 
 The slice has one clock port and one SDC clock, ``clk``, at 1.0 ns in func
-and 10 ns in shift and capture. No other clock is created in any SDC. The
-modes are func (``scan_mode`` 0, ``scan_en`` 0), shift (1, 1) and capture
-(1, 0).
+and 10 ns in the test modes. No other clock is created in any SDC. The
+modes are func (``scan_mode`` 0, ``scan_en`` 0), shift (1, 1), capture
+(1, 0) and switch (1, free), in which ``scan_en`` is timed as it changes
+between shift and capture.
 
 ``rst_n`` and ``apb_presetn`` are asynchronous at the pins. No ASAP7 scan flop
 has an asynchronous reset, so each enters an ``alkes_sync2`` of its own domain
@@ -372,6 +373,56 @@ In shift, ``scan_en`` forces every clock gate open and every SRAM chip enable
 off. The four phases 2.5 ns apart spread the shift current over the period.
 A scan shift simulation on the final netlist passes data through every chain
 with the staggered clocks.
+
+``scan_en`` reaches the enable pins of all four columns, whose clocks rise
+2.5 ns apart, so the tester changes it only in the quarter period after a
+rising edge of ``scan_clk3``. Each column then takes the new value on its next
+rising edge, column 0 after 2.5 ns and column 3 after 10 ns, and all of them
+switch between shift and capture in the tester cycle that begins with
+``scan_clk0``. Column 3 bounds the start of the change, for hold, and column
+0 its end, for setup. The switch mode of each SDC times the change with
+``scan_en`` free. For a change ``t`` after the ``scan_clk3`` edge at the pin,
+with ``d`` the delay from the pin to an enable pin (the top's branch and the
+slice's tree) and ``L`` a column's clock arrival:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Condition
+     - With the slice's tree
+   * - hold, column 3, FF
+     - ``t + d_min >= L_max + hold + 8 ps``
+     - ``t >= 420 ps - d_top,min``
+   * - setup, column 0, SS
+     - ``t + d_max + setup + 300 ps <= 2.5 ns + L_min``
+     - ``t <= 1,470 ps - d_top,max``
+
+The slice's flow holds ``scan_en`` at 0 and the top's flow times nothing from
+it, so only slew and load repair buffer the enable, and in the slice it is a
+chain of repair buffers. On the routed slice it
+takes 13.7 ps from the slice's pin to the nearest scan flop at FF, whose
+hold is about 10 ps, and 1,173.6 ps to the farthest SRAM enable at SS, whose
+setup is 50 ps (``make scan-enable FLAT_LEVEL=slice``). The clock arrivals are
+those of ``clk`` on eco-15, 417.8 ps at most at FF and 495.3 ps at least at
+SS, which stand in for the scan clocks (estimate). The window is therefore
+0.5 to 1.0 ns after the ``scan_clk3`` edge. It holds in column 3 with about
+80 ps plus the top's shortest branch to spare, and in column 0 it leaves the
+top's longest branch about 470 ps at SS. The top's branches are measured by
+``make scan-enable`` on the flat design. On the placed top of the present
+build (3_place, wires estimated from the placement), the top's enable is also
+a chain of repair buffers: it reaches the pins of slices 0 and 1 after about
+3.3 ns at SS, and the enable pins of column 0 after up to 4.46 ns with the
+slices' chains, while column 3 is reached after 0.99 ns at the earliest at FF
+(estimates). The window above then holds only once the top's enable is
+buffered as a tree within that 470 ps.
+
+The slice's switch mode counts from its own mean clock arrival. The change
+reaches a slice of column 3 at least 100 ps after that column's mean
+arrival, and a slice of column 0 at most 8.0 ns after the previous one, so
+the slice keeps 2.0 ns for its chain, 300 ps of uncertainty and the setup.
+Its tree meets that with 471.5 ps to spare at SS and holds with 85.8 ps at
+FF.
 
 Floorplan
 ---------
@@ -888,18 +939,24 @@ the cycle. Budgets count from the mean clock arrival at the registers.
    * - slice inputs and outputs, func
      - 700 ps, the top's (70%)
      - 300 ps, the slice's (30%)
-   * - slice inputs and outputs, shift and capture
+   * - slice inputs and outputs, shift, capture and switch
      - 7.0 ns
      - 3.0 ns
+   * - slice ``scan_en``, switch
+     - 0.1 to 8.0 ns
+     - 2.0 ns
    * - ``in_*`` inputs and ``in_tready``
      - 400 ps
      - 600 ps
    * - ``out_*`` outputs and ``out_ready``
      - 450 ps
      - 550 ps
-   * - ``apb_*`` and ``scan_*``, every mode
+   * - ``apb_*`` and ``scan_*``, every mode, but ``scan_en`` in switch
      - 4.0 ns
      - 6.0 ns
+   * - ``scan_en`` in switch, from the ``scan_clk3`` edge at the pin
+     - 0.5 to 1.0 ns (Test above)
+     - 1.5 ns, until column 0's next edge
    * - ``in_*`` and ``out_*``, shift and capture
      - 4.0 ns
      - 6.0 ns

@@ -51,7 +51,7 @@ handoff-slice:
 	$(call HANDOFF_SLICE_VIEW,typical,TC)
 	$(HANDOFF_RECORD) --view alkes_slice/alkes_slice.lef --database $(HANDOFF_SLICE_DB) \
 	  --stage $(HANDOFF_SLICE_STAGE) --made-by "write_abstract_lef in flow/alkes_mms/slice_views.tcl, SS session"
-	for mode in func shift capture; do \
+	for mode in func shift capture switch; do \
 	  $(call HANDOFF_SDC,$(HANDOFF_SLICE_DB),$(CURDIR)/flow/alkes_slice/config.mk,alkes_slice,$$mode,$(HANDOFF_SLICE_STAGE)) || exit 1; \
 	done
 
@@ -67,7 +67,7 @@ handoff-top: handoff-slice
 	$(call HANDOFF_TOP_VIEW,typical,TC)
 	$(HANDOFF_RECORD) --view alkes_mms/alkes_mms.lef --database $(HANDOFF_TOP_DB) \
 	  --stage $(HANDOFF_TOP_STAGE) --made-by "write_abstract_lef in flow/handoff/top_views.tcl, SS session"
-	for mode in func shift capture; do \
+	for mode in func shift capture switch; do \
 	  $(call HANDOFF_SDC,$(HANDOFF_TOP_DB),$(CURDIR)/flow/alkes_mms/config.mk,alkes_mms,$$mode,$(HANDOFF_TOP_STAGE)) || exit 1; \
 	done
 

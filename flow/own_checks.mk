@@ -23,7 +23,7 @@ FLAT_SLICE_NETLIST ?= $(OWN_SLICE_RESULTS)/6_final.v
 FLAT_TOP_SPEF ?= $(OWN_TOP_RESULTS)/6_final.spef
 FLAT_SLICE_SPEF ?= $(OWN_SLICE_RESULTS)/6_final.spef
 FLAT_SDC ?= $(if $(filter top,$(FLAT_LEVEL)),constraints/alkes_mms.sdc,constraints/alkes_slice.sdc)
-FLAT_MODES ?= func shift capture
+FLAT_MODES ?= func shift capture switch
 FLAT_CORNERS ?= SS FF
 FLAT_TIMEOUT ?= 1800
 
@@ -31,17 +31,25 @@ FLAT_INPUTS = --level $(FLAT_LEVEL) --slice-netlist $(FLAT_SLICE_NETLIST) --slic
 	$(if $(filter top,$(FLAT_LEVEL)),--top-netlist $(FLAT_TOP_NETLIST) --top-spef $(FLAT_TOP_SPEF)) \
 	--corners $(FLAT_CORNERS) --jobs $(OWN_JOBS) --timeout $(FLAT_TIMEOUT) --parasitics $(FLAT_PARASITICS)
 
-.PHONY: own-checks own-checks-selftest flat-timing clock-report slvt-share partition-shape \
-	flat-timing-selftest clock-report-selftest slvt-share-selftest partition-shape-selftest \
-	flat-timing-selftest-slice flat-timing-selftest-top partition-shape-selftest-slice partition-shape-selftest-top
+.PHONY: own-checks own-checks-selftest flat-timing scan-enable clock-report slvt-share partition-shape \
+	flat-timing-selftest scan-enable-selftest clock-report-selftest slvt-share-selftest partition-shape-selftest \
+	flat-timing-selftest-slice flat-timing-selftest-top scan-enable-selftest-slice scan-enable-selftest-top \
+	partition-shape-selftest-slice partition-shape-selftest-top
 
-own-checks: flat-timing clock-report slvt-share partition-shape
+own-checks: flat-timing scan-enable clock-report slvt-share partition-shape
 
-own-checks-selftest: flat-timing-selftest clock-report-selftest slvt-share-selftest partition-shape-selftest
+own-checks-selftest: flat-timing-selftest scan-enable-selftest clock-report-selftest slvt-share-selftest \
+	partition-shape-selftest
 
 flat-timing:
 	$(PYTHON) scripts/flat_timing.py $(FLAT_INPUTS) --sdc $(FLAT_SDC) --modes $(FLAT_MODES) \
 		--output $(OWN_DIR)/flat_timing/$(FLAT_LEVEL)
+
+# scan_en's arrival at every scan flop, clock gate and SRAM enable, by column, in the
+# switch mode, where scan_en is free
+scan-enable:
+	$(PYTHON) scripts/scan_enable.py $(FLAT_INPUTS) --sdc $(FLAT_SDC) --mode switch \
+		--output $(OWN_DIR)/scan_enable/$(FLAT_LEVEL)
 
 clock-report:
 	$(PYTHON) scripts/clock_report.py $(FLAT_INPUTS) --sdc $(FLAT_SDC) \
@@ -99,6 +107,29 @@ flat-timing-selftest-top:
 		--output $(OWN_SELFTEST)/flat_timing/apb_output_hold)
 	@$(call own_expect_line,-> apb_prdata[,$(OWN_SELFTEST)/flat_timing/apb_output_hold.log)
 	@$(call own_expect_line,delays moved to,$(OWN_SELFTEST)/flat_timing/apb_output_hold.log)
+
+# The slice with scan_en changing 100 ps before the next edge, and with scan_en held. Then
+# the top with the window opening 2.0 ns before the edge of scan_clk3, which must miss
+# hold in column 3.
+ENABLE_SELFTEST_INPUTS = --level slice --slice-netlist $(FLAT_SLICE_NETLIST) --slice-spef $(FLAT_SLICE_SPEF) \
+	--mode switch --jobs 2
+
+scan-enable-selftest: scan-enable-selftest-slice $(if $(filter top,$(OWN_LEVELS)),scan-enable-selftest-top)
+
+scan-enable-selftest-slice:
+	@$(call own_expect,1,miss: setup from scan_en in slice at SS,$(OWN_SELFTEST)/scan_enable/late_window.log, \
+		$(PYTHON) scripts/scan_enable.py $(ENABLE_SELFTEST_INPUTS) --corners SS \
+		--sdc tests/cases/scan_enable/late_window.sdc --output $(OWN_SELFTEST)/scan_enable/late_window)
+	@$(call own_expect,2,no setup path from scan_en at SS,$(OWN_SELFTEST)/scan_enable/held_enable.log, \
+		$(PYTHON) scripts/scan_enable.py $(ENABLE_SELFTEST_INPUTS) --corners SS \
+		--sdc tests/cases/scan_enable/held_enable.sdc --output $(OWN_SELFTEST)/scan_enable/held_enable)
+
+scan-enable-selftest-top:
+	@$(call own_expect,1,miss: hold from scan_en in column 3 at FF,$(OWN_SELFTEST)/scan_enable/early_window.log, \
+		$(PYTHON) scripts/scan_enable.py --level top --slice-netlist $(FLAT_SLICE_NETLIST) \
+		--slice-spef $(FLAT_SLICE_SPEF) --top-netlist $(FLAT_TOP_NETLIST) --top-spef $(FLAT_TOP_SPEF) \
+		--corners FF --mode switch --jobs 2 --sdc tests/cases/scan_enable/early_window.sdc \
+		--output $(OWN_SELFTEST)/scan_enable/early_window)
 
 # The slice alone at SS, driven by the weakest inverter and with one leaf overloaded
 clock-report-selftest:

@@ -419,7 +419,7 @@ def slack_text(value):
 def main():
     parser = argparse.ArgumentParser(description="Flat static timing in OpenSTA")
     add_design_arguments(parser)
-    parser.add_argument("--modes", nargs="+", default=["func", "shift", "capture"])
+    parser.add_argument("--modes", nargs="+", default=["func", "shift", "capture", "switch"])
     parser.add_argument("--path-count", type=int, default=10)
     args = parser.parse_args()
     prefix = "flat-timing"

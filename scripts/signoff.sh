@@ -82,6 +82,7 @@ step signoff_top signoff run signoff/alkes_mms.toml -j 8 --record &
 (
   step shift_ir_top make shift-ir-top
   step flat_timing make flat-timing
+  step scan_enable make scan-enable
   step clock_report make clock-report
   step slvt_share make slvt-share
   step partition_shape make partition-shape

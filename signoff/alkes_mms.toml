@@ -28,6 +28,31 @@ sdc = ["constraints/alkes_mms.sdc"]
 name = "capture"
 sdc = ["constraints/alkes_mms.sdc"]
 
+[[mode]]
+name = "switch"
+sdc = ["constraints/alkes_mms.sdc"]
+
+# the test clocks while scan_en switches, as in shift and capture
+[[timing.clock]]
+name = ["scan_clk0", "scan_clk1", "scan_clk2", "scan_clk3"]
+modes = ["switch"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.300]
+
+# scan_en changes from 0.5 to 1.0 ns after the tester's scan_clk3 edge, and every other
+# port is timed as in shift and capture. scan_clk3 clocks no register of the top, so its
+# mean arrival here is the ideal edge at the pin.
+[[timing.port]]
+name = ["scan_en"]
+modes = ["switch"]
+input_ns = [0.5, 1.0]
+
+[[timing.port]]
+name = ["apb_*", "scan_*", "in_*", "out_*"]
+modes = ["switch"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
 [[macro]]
 name = "alkes_slice"
 lef = "build/flow/alkes_mms/slice_views/alkes_slice.lef"
@@ -73,11 +98,11 @@ from = ["rst_n", "apb_presetn"]
 modes = ["func"]
 reason = "asynchronous reset pins, each synchronized by two flops in its own domain"
 
-# the resets in capture, where they still enter their synchronizers as data
+# the resets in capture and switch, where they still enter their synchronizers as data
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "apb_presetn"]
-modes = ["capture"]
+modes = ["capture", "switch"]
 reason = "asynchronous reset pins, each synchronized by two flops, clocked by scan_clk0 in test"
 
 # chain inputs in func

@@ -18,6 +18,10 @@ sdc = ["constraints/alkes_slice.sdc"]
 name = "capture"
 sdc = ["constraints/alkes_slice.sdc"]
 
+[[mode]]
+name = "switch"
+sdc = ["constraints/alkes_slice.sdc"]
+
 [[macro]]
 name = "fakeram7_64x256"
 model = ["models/fakeram7_64x256.sv"]
@@ -61,6 +65,29 @@ input_ns = [0.0, 7.0]
 output_ns = [0.0, 7.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
+
+# The top changes scan_en in a window after column 3's clock edge that reaches the
+# slice at least 100 ps after its mean clock arrival and leaves it 20% of the period.
+[[timing.port]]
+name = ["scan_en"]
+modes = ["switch"]
+input_ns = [0.1, 8.0]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["*"]
+modes = ["switch"]
+input_ns = [0.0, 7.0]
+output_ns = [0.0, 7.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# the column's test clock while scan_en switches, as in shift and capture
+[[timing.clock]]
+name = ["clk"]
+modes = ["switch"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.300]
 
 # Equivalent mutants
 # The mutant check has no key for a single mutant, so these stay in its notes

@@ -180,7 +180,7 @@ limitations, and release 1.0, which it supersedes.
 | tb/ | the top-level bench |
 | model/ | the reference model and the case generator |
 | tests/cases/ | generated bench cases and the floorplan check's bad inputs |
-| constraints/ | SDC of each level, one file for the three modes |
+| constraints/ | SDC of each level, one file for the four modes (func, shift, capture and switch) |
 | flow/ | the make-driven Tcl flow of each level, scan, checks |
 | signoff/ | sign-off configurations and the locked limits |
 | doc/ | specification, plan, review table, integration notes |
@@ -224,6 +224,7 @@ reason.
 Other targets: `make bench`, `make slice-place`, `make slice-eco`, `make chains`,
 `make top-picture-final` (the routed top's picture, TOP_STAGE's database),
 `make scan-shift LEVEL=alkes_slice`, `make shift-ir-slice`, `make own-checks`,
+`make scan-enable` (the arrival of `scan_en` in each column, with `FLAT_LEVEL`),
 `make top-views`, `make top-grt`, `make cases` (regenerates tests/cases),
 `make gear`, `make well-taps`, `make sram-pads` (each with a `-selftest`),
 `make drc-seeds` and `make drc-coverage` (with `LEVEL`, sign-off's drc with further
