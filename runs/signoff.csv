@@ -26,5 +26,5 @@ alkes_slice,period_ns,1
 alkes_slice,power_mw,69.7685
 alkes_slice,setup_slack_ns,0.012735
 alkes_slice,synth_cells,22767
-alkes_slice,timed_endpoints,28046
+alkes_slice,timed_endpoints,41556
 alkes_slice,wire_length_um,282509
