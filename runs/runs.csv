@@ -86,3 +86,8 @@ alkes_mms,eco-14c,"timing ECO on route-13 with commit ca30d39's ECO (clock balan
 alkes_mms,eco-14d,"post-route pass of commit 6c18eb4 (timed on the ECO's own extraction, no second extraction) on eco-14c's routed database: the same 24 swaps, setup +13.5 ps at SS, hold unchanged; sign-off lvs only the wells tool row (and eco-13's pending row with nothing under it), parasitics pass, routing no violation",13.5,,7.5,,0,,2026-12-26
 alkes_mms,route-14,"make signoff at 6c18eb4 (clean checkout, empty build folder): the top's flow up to routing unchanged since b1f48d0, and route-14 repeats route-13 (balancing on the global route 464.8 to 556.4 ps, 42 buffers; 1 router marker; on sign-off's extraction setup +17.4 ps at SS, hold -42.6 ps at FF)",17.4,,-42.6,0,1,,2026-12-26
 alkes_mms,eco-15,"timing ECO of make signoff at 6c18eb4 on route-14 (12 threads), repeating eco-14c and eco-14d: clock balancing to the latest sink with 36 buffers, 897 cells added, router markers 0 after pass 10, routed setup -15.7 ps, post-route pass 24 cells to SLVT; sign-off: setup +13.5 ps at SS, hold +7.5 ps at FF, every mode; routing no violation; drc and lvs open on their tool rows alone (M4.W.3 14,211; wells 3,464); SIGNOFF OPEN, 27 pass; own checks all pass (flat timing +13.5 and +4.0 ps; clock report 583.9 and 88.7 ps at SS, 417.8 and 86.1 ps at FF; 73 of 73 chains shifted; IR 1.79% and 1.85% at 575 mW, shift 0.74% and 0.77%); hand-off written, handoff-check PASS",13.5,,7.5,,0,,2026-12-26
+alkes_slice,route-6 (layout 16),"make slice-eco and make top-views from an empty build folder (6 threads): the slice's unchanged flow repeats route-6; sign-off with the switch mode: setup +12.7 ps at SS, hold +4.0 ps at FF, switch mode met (+471.5 ps), electrical fails on the scan_en port's missing input buffer (pending); shift IR 29.0 mW",12.7,,4.0,,0,,2026-12-27
+alkes_mms,cts-16a,"top from the patched sources (dedup window, serial counter mend in its first form), 12 threads: 25,089 cells; the balancing delayed leaf buffers and the clock net repair's repeaters below them round after round, 4,523 buffers, sinks 572.2 to 936.8 ps at SS; serial counter's carry chain behind in_tid (-184.3 ps); setup after repair -170.8 ps",-170.8,,15.0,,,,2026-12-27
+alkes_mms,cts-16b,"cts-16a with the balancing counting nested leaves and no register hung on a repeater, and the serial advance written as a masked flip (25,177 cells): 1,240 buffers, sinks 486.3 to 583.7 ps; synthesis built the same carry chain from in_tid (-78.7 ps at u_ingress.serial_value[41]); setup after repair -77.5 ps",-77.5,,15.0,,,,2026-12-27
+alkes_mms,cts-16c,"serial advance and serial write one cycle after the port, from registers (25,330 cells): balancing 205 buffers, sinks 456.3 to 536.3 ps (skew 80.0 ps); setup after repair +0.6 ps, hold +15.0 ps",0.6,,15.0,,,,2026-12-27
+alkes_mms,route-16,"global and detailed route of cts-16c (12 threads): no overflow; balancing on the global route's wires 4 buffers, sinks 463.7 to 555.3 ps; setup -45.2 ps and hold -37.1 ps at the global route; detailed route 0 violations after its 4th pass",-45.2,,-37.1,0,0,,2026-12-27
