@@ -21,6 +21,14 @@ check passing in its place, so it is not signed off by the sign-off command's
 own terms. The README lists what is open. This is release 1.1; release 1.0
 was eco-8, as the release notes give.
 
+The present sources are release 1.1 with two changes that are not released:
+the ``DEDUP_WINDOW`` register and the serial counter mend (*Alkes-MMS
+interface*, Registers). Their top is laid out again as eco-16, with the same
+outline, pins and slices. eco-16 is not signed off and no hand-off has been
+written from it, so every figure below that names eco-15 is release 1.1's,
+and the switch mode (Scan, below) is the only part of these notes measured on
+eco-16.
+
 Outline and pins
 ----------------
 

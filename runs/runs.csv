@@ -91,3 +91,4 @@ alkes_mms,cts-16a,"top from the patched sources (dedup window, serial counter me
 alkes_mms,cts-16b,"cts-16a with the balancing counting nested leaves and no register hung on a repeater, and the serial advance written as a masked flip (25,177 cells): 1,240 buffers, sinks 486.3 to 583.7 ps; synthesis built the same carry chain from in_tid (-78.7 ps at u_ingress.serial_value[41]); setup after repair -77.5 ps",-77.5,,15.0,,,,2026-12-27
 alkes_mms,cts-16c,"serial advance and serial write one cycle after the port, from registers (25,330 cells): balancing 205 buffers, sinks 456.3 to 536.3 ps (skew 80.0 ps); setup after repair +0.6 ps, hold +15.0 ps",0.6,,15.0,,,,2026-12-27
 alkes_mms,route-16,"global and detailed route of cts-16c (12 threads): no overflow; balancing on the global route's wires 4 buffers, sinks 463.7 to 555.3 ps; setup -45.2 ps and hold -37.1 ps at the global route; detailed route 0 violations after its 4th pass",-45.2,,-37.1,0,0,,2026-12-27
+alkes_mms,eco-16,"timing ECO on route-16 with sign-off's extraction (12 threads): before it setup -51.2 ps at SS (19 endpoints) and hold -53.9 ps at FF; balancing 66 buffers (sinks 482.5 to 581.7 ps), repair to +10.0 and +15.0 ps in its reading, 1,691 cells added, every signal net routed again, 0 router violations after pass 5; routed setup -17.8 ps, post-route pass 57 cells to SLVT, setup +7.7 ps at SS; hold +11.3 ps func, +0.9 ps capture, -3.2 ps shift (1 endpoint) at FF in its reading",7.7,,-3.2,,0,,2026-12-27

@@ -84,3 +84,98 @@ The global route had no overflow. Balancing on its wires moved the sinks from
 hold -37.1 ps before the detailed route.
 The detailed route ended with no violation after its fourth pass (8 left
 after the third).
+
+Timing ECO (eco-16)
+-------------------
+
+``make top-eco`` ran on route-16 with sign-off's own extraction of it, as
+``make signoff`` runs it. Before the ECO, on that extraction::
+
+    eco: before       func     slow  setup    -51.2 ps (tns    -426.5)  hold     -3.5 ps (tns      -5.1)
+    eco: before       func     fast  setup    230.6 ps (tns       0.0)  hold    -53.9 ps (tns   -9234.6)
+    eco: before       func     endpoints failing setup 19, hold 559
+    eco: before       capture  fast  setup   1013.8 ps (tns       0.0)  hold    -53.9 ps (tns  -10821.9)
+
+Release 1.1's route-14 read +17.4 ps of setup at the same point. The ECO's
+balancing added 66 buffers (sinks 482.5 to 581.7 ps at SS, skew 99.2 ps), and
+its repair ended at +10.0 ps of setup and +15.0 ps of hold in its own reading,
+with 1,691 cells added, before it routed every signal net again.
+
+The router reached no violation after its fifth pass (2 left after the
+fourth). On the ECO's own extraction of the routed result::
+
+    eco: routed       shift    fast  setup   1022.6 ps (tns       0.0)  hold     -3.2 ps (tns      -3.2)
+    eco: routed       capture  fast  setup   1022.6 ps (tns       0.0)  hold      0.9 ps (tns       0.0)
+    eco: routed       func     slow  setup    -17.8 ps (tns     -51.9)  hold     22.1 ps (tns       0.0)
+    eco: routed       func     fast  setup    243.7 ps (tns       0.0)  hold     11.3 ps (tns       0.0)
+
+The post-route pass swapped 57 cells to SLVT and took func setup at SS from
+-17.8 to +7.7 ps with no hold loss. It does not repair hold, so one shift
+endpoint stays 3.2 ps short at FF in its reading.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - eco-16
+     - eco-15 (release 1.1)
+   * - cells added by the ECO
+     - 1,691
+     - 897
+   * - balancing buffers
+     - 66
+     - 36
+   * - setup at SS, func, routed (ECO's reading)
+     - -17.8 ps, then +7.7 ps after 57 swaps
+     - -15.7 ps, then +13.5 ps after 24 swaps
+   * - hold at FF (ECO's reading)
+     - +11.3 ps func, +0.9 ps capture, -3.2 ps shift (1 endpoint)
+     - +7.5 ps
+
+Judged on eco-16
+----------------
+
+Sign-off ran with drc, lvs, bench, coverage and mutants left out (``signoff
+run signoff/alkes_mms.toml -j 11 --only ...``, SIGNOFF PARTIAL, which is no
+verdict); lock, design, bench, coverage and mutants ran on the same sources
+in a run of their own (coverage 100% of lines and branches, mutants 93.3% and
+100% in control, the two survivors being the known equivalent ones). What it
+read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - eco-16
+   * - slack
+     - setup and hold met in func, shift and capture at SS, TT and FF;
+       setup in switch -2.736 ns at SS, -1.674 ns at TT, -1.150 ns at FF
+       (``scan_en`` to ``u_ingress.head_data[254]`` SE, 4,643 of 24,437
+       endpoints at SS)
+   * - crossings
+     - fails ``qualified/u_apb.hold_address``: ``u_ingress.serial_wdata_q``
+       loads the held write data every cycle, not with the write's strobe
+   * - electrical
+     - ``wire32368/A`` 320.1 ps at SS, against 320 ps
+   * - clocks
+     - clock slew at TT 116.0 ps at ``u_egress_queue.count[1]``, 40 of 7,069
+       pins over 60 ps
+   * - sdc
+     - the switch mode's ``scan_en`` window reads [-0.137, 0.363] ns against
+       the mean arrival (0.637 ns at SS), where the configuration gives
+       [0.5, 1.0] ns
+   * - equiv, gatesim, rtl, structure, grid, power, corners, parasitics,
+       constrained, exceptions, placement, macros, size
+     - pass
+
+The scan chains of eco-16 hold at most 786 flops in the top (chains 64 to
+71; chain 72 has 780) and 519 in the slices, and the shift simulation passed
+through all 73 chains of the block and the 8 of the slice.
+
+Not run or not finished on eco-16 when this record was written: drc, lvs,
+sign-off's IR, the flat timing, the clock report, make scan-enable at the
+top, shift IR, the SLVT share, well taps, SRAM pads and the hand-off. Each
+failure above stands in signoff/pending with its cause. The crossings fault
+is a fault of the mend's RTL and needs the top's next layout; the ``scan_en``
+tree at both levels, the slice's ``scan_en`` port buffer and the clock slew
+need a flow change and a new layout, which this session did not make.

@@ -17,53 +17,64 @@ edge.
 
 ![Routed top](runs/alkes_mms/final.png)
 
-The routed top (eco-15, `make top-picture-final`): the eight slices in two
+The routed top (eco-16 of the present sources, `make top-picture-final`): the eight slices in two
 rows, the spine between them with its cells (dark) and signal wires (grey on
 M2 to M4, green above), the clock muxes and trunk repeaters (red), and the M9
 straps of VDD (red) and VSS (blue) through the bump columns.
 
 ## Release
 
-This is release 1.1 (doc/release.rst): the design and databases that `make
-signoff` built and judged at commit 6c18eb4, with the records and documents
+The latest release is 1.1 (doc/release.rst): the design and databases that
+`make signoff` built and judged at commit 6c18eb4, with the records and documents
 brought in line with that run at commit 083438c, which is the release. It
 supersedes release 1.0 (eco-8, commit 2aa2462), whose top missed setup.
 `signoff run --release` on release 1.1's databases gives SIGNOFF PASS for the
 slice, and SIGNOFF FAIL for the top on its two `tool:` rows alone (drc M4.W.3
 and lvs wells, below), with 28 checks passing (runs/*/signoff_release.txt).
-rtl/ and tb/ are locked as released (`signoff lock`); a later functional change
-comes as an ECO on these databases.
+rtl/ and tb/ are locked as released (`signoff lock`). The design built here is
+release 1.1 with the changes below, which are not released.
 
-## Next change: the dedup window (release 1.2, in progress)
+## Changes after release 1.1
 
-Release 1.2 adds `DEDUP_WINDOW` (0x038), which limits the age of a dedup
-reference to the depth of the encoder's block store (*Alkes-MMS interface*,
-Fingerprint lookup). It is made as an all-layer ECO on release 1.1's top
-database, eco-15, with rtl/ and tb/ left as released. What stands so far:
-the specification, the reference model and its window case, the RTL and bench
-patches in eco/dedup_window/ (48 flops added), `make eco-src` (the patched
-copy), `make eco-synth` (the patched top synthesized as release 1.1's was) and
-`make eco-patch` (the functional patch against eco-15: 48 registers added, 52
-whose cones change, 698 cells to add and 345 that go dead), and review rows
-R28 to R30. On a patched copy the bench passed its twelve runs, among them the
-window cases; the window case fails on release 1.1's RTL. The ECO on the
-database (`make eco-dedup`: the patch, scan and clock of the new flops, their
-placement with every start cell locked, routing of the changed nets with every
-other wire held, repair, fill) and its sign-off configuration
-(signoff/alkes_mms_dedup.toml) are written but not finished: the routing of the
-changed nets had not come to zero violations (70 to 95 left after 8 to 10
-passes in each attempt), so no ECO database exists, nothing of it has been
-judged, and nothing of release 1.2 is signed off.
+rtl/ and tb/ stay as release 1.1 froze them. The design is that RTL and bench
+with the patches in eco/ applied, which `make design-src` does in a copy under
+build/src, and every flow, bench and check reads that copy:
+
+* eco/dedup_window adds `DEDUP_WINDOW` (0x038), which limits the age of a
+  dedup reference to the depth of the encoder's block store (*Alkes-MMS
+  interface*, Fingerprint lookup), with its bench cases (`+test=window`).
+* eco/serial_counter mends the ingress unit's serial counter to the rule of
+  *Alkes-MMS interface*, Registers. A serial write in the cycle in which a
+  block took its serial lost that block's advance (also across the carry into
+  bit 32), and a block whose first beat waited in the ingress buffer took a
+  serial written after that beat was accepted. The counter now advances when
+  the port accepts a first beat, and the serial travels with the beat. The
+  bench's `+test=serial` runs both cases and fails on the sources without the
+  mend.
+* The constraints time `scan_en` in a fourth mode, switch, at both levels,
+  and `make scan-enable` reports its arrival in each scan column
+  (*Alkes-MMS integration notes*, Scan).
+
+The slice's RTL is unchanged, and its layout is rebuilt from its unchanged
+flow. The top was laid out again from the patched sources (layout 16,
+runs/alkes_mms/layout_16.rst). The all-layer ECO that first carried the dedup
+window on release 1.1's database (`make eco-src`, `eco-synth`, `eco-patch`,
+`eco-dedup` and signoff/alkes_mms_dedup.toml) is no longer part of the build
+or of CI. It stays in the tree as it ran at commit 957bdb4, on the databases
+that `make signoff` builds at commit 083438c, and its routing of the changed
+nets never came to zero violations. `make signoff` at commit 083438c
+rebuilds release 1.1.
 
 ## Targets and results
 
-The figures come from `make signoff` at commit 6c18eb4
+The table gives release 1.1. Its figures come from `make signoff` at commit 6c18eb4
 (runs/alkes_mms/rebuild.rst, "make signoff at 6c18eb4"), which started from a
 clean checkout of that commit into an empty build folder and ran to the
 hand-off without the checkout moving. Its top is route-14 (the same route as
-route-13) and its ECO eco-15. Later commits change only documents, records and
-pending rows. runs/runs.csv lists every run, and runs/signoff.csv holds the
-figures that sign-off recorded.
+route-13) and its ECO eco-15. The commits up to 083438c change only
+documents, records and pending rows. runs/runs.csv lists every run, and
+runs/signoff.csv holds the figures that sign-off recorded. Layout 16, of the
+present sources, follows the table.
 
 The slice gives SIGNOFF PASS. The top gives SIGNOFF OPEN: 27 checks pass, and
 drc and lvs are open on their two `tool:` rows alone, so the top is not signed
@@ -110,6 +121,40 @@ signoff/pending lists them.
 | Scan shift simulation | every chain | slice 8 of 8, block 73 of 73 | make scan-shift |
 | Four-state reset simulation | no control output unknown | pass | make fourstate |
 
+### Layout 16, the present sources
+
+The top was laid out again from the patched sources, on 12 threads from an
+empty build folder (runs/alkes_mms/layout_16.rst): 25,330 cells of its own at
+synthesis, the tree cts-16c, route-16 with no overflow and no router
+violation, and the timing ECO eco-16 (1,691 cells added, no router violation,
+57 cells swapped to SLVT). The slice was rebuilt from its unchanged flow and
+repeats route-6's figures; its sign-off with the switch mode fails only on its
+scan_en port, which has no input buffer (SIGNOFF FAIL, 26 checks pass; the row
+now stands in signoff/pending).
+
+eco-16 has been judged by sign-off with drc, lvs, bench, coverage and mutants
+left out (`signoff run signoff/alkes_mms.toml --only ...`, which gives SIGNOFF
+PARTIAL and is no verdict), and by a separate run of lock, design, bench,
+mutants and coverage on the same sources (coverage 100% of lines and branches,
+mutants 93.3% and 100% in control, as in release 1.1):
+
+| Figure | eco-16 | Source |
+|---|---|---|
+| Setup at SS, func, shift and capture | met | signoff slack |
+| Hold at FF, every mode | met | signoff slack |
+| Setup in the switch mode | -2.736 ns at SS, -1.150 ns at FF (scan_en's tree) | signoff slack |
+| Equivalence, gate-level simulation, structure, power grid, corners | pass | signoff |
+| Crossings | fails: u_ingress.serial_wdata_q loads held APB data without the write's qualifier | signoff crossings |
+| Slew | 1 pin 0.1 ps over 320 ps at SS | signoff electrical |
+| Clock slew at TT | 40 of 7,069 clock pins over 60 ps, worst 116.0 ps | signoff clocks |
+| Switch-mode budgets | scan_en's window counted from the ideal edge, not the mean | signoff sdc |
+| Scan chains, shift simulation | top chains at most 786 flops; 73 of 73 chains shifted | make chains, make scan-shift |
+
+Each failure stands in signoff/pending with its cause. drc, lvs, the flat
+timing, the clock report, the IR checks and the hand-off had not been run on
+eco-16, or had not finished, when these figures were written, so eco-16 is
+neither signed off nor handed off.
+
 ## RTL freeze
 
 The RTL of both levels was frozen at commit c5b317e. One change came after
@@ -123,25 +168,37 @@ compare. The lookup broadcast now reaches the slices without the column banks'
 register, and the freed cycle registers the column answers in the lookup unit
 ahead of the merge, so the result still comes 8 cycles after issue
 (doc/plan.rst, Fingerprint lookup latency; review rows R22 to R27 in
-doc/design_review.rst). A later change to rtl/ needs a reason from a report, a
-review or a failing test, given in its commit.
+doc/design_review.rst). rtl/ has been locked since release 1.1, and later
+changes come as patches in eco/, each with its reason in its commit: the serial
+counter mend (eco/serial_counter) from failing cases against the interface's
+serial rule, and its advance one cycle after the port from the tree's timing
+report (cts-16a and cts-16b, runs/alkes_mms/layout_16.rst).
 
 ## What is closed and what is open
 
 Closed: the specification (doc/interface.rst), the plan with its derived sizes
 (doc/plan.rst), the review table (doc/design_review.rst), the reference model,
-the RTL of both levels, the self-checking bench with its twelve runs, mutants
-and coverage (all in CI), the four-state reset simulation, constraints for
-func, shift and capture at both levels, and the slice, which passes every check
-of `signoff run signoff/alkes_slice.toml`. At the top (eco-15), setup and hold
-in every mode, the router's work (no violation), slew and capacitance on every
-pin, clock slew at TT and the port skew of every clock, the block's insertion
-and skew at SS and FF, IR in func and shift, equivalence, crossings, gate-level
-simulation, the chains and the shift simulation through all 73, the SLVT share,
-the partition shape, well taps and SRAM pads pass.
+the RTL of both levels with the patches in eco/, the self-checking bench with
+its twelve runs (the serial and window cases among them), mutants and coverage
+(all in CI), the four-state reset simulation, and constraints for func, shift,
+capture and switch at both levels. Release 1.1 stands as doc/release.rst
+gives it: the slice signed off, and the top (eco-15) open on its two `tool:`
+rows alone, with every own check passing.
 
 Open (signoff/pending holds each with its figure):
 
+* Layout 16 of the present sources is not signed off. Its top (eco-16) meets
+  setup and hold in func, shift and capture, and fails the switch mode's
+  setup, its crossings, one slew pin and the clock slew at TT (above). Its
+  drc, lvs, flat timing, clock report, IR checks and hand-off have not been
+  judged yet, and no hand-off exists from it.
+* `scan_en`'s tree is a chain of slew repair buffers at both levels, because
+  both flows held or cut the pin, so the switch mode's window is missed at the
+  top by 2.7 ns at SS, and the slice's scan_en port has no input buffer. A
+  buffered tree comes with the next layout of each level.
+* The serial write data register of the mend loads without the write's
+  qualifier (crossings); the RTL change that mends it needs the top's next
+  layout.
 * DRC marks M4.W.3 faults on the lone M4 pads of the slice's SRAM supply vias,
   and LVS 3,464 n-wells without a tap, all at one x inside `u_slice_6`. Both
   stand as `tool:` rows, unchanged with signoff 1.6d on eco-15 (14,211 and
@@ -152,13 +209,7 @@ Open (signoff/pending holds each with its figure):
   supply pin of its own net, and `make well-taps` finds a tap in every n-well of
   the top's GDS (both on eco-15).
 * The ECO still routes every signal net again from its global route
-  (`ECO_FULL_ROUTE`); routing only the changed nets was last tried when the
-  router stopped after 8 passes (eco-2), and not since it runs 30.
-* The hand-off that `make signoff` writes under build/handoff comes from
-  eco-15 (`make handoff-check` PASS on both levels), a top whose sign-off is
-  open on its two `tool:` rows. doc/integration.rst gives eco-15's clock and
-  IR figures.
-
+  (`ECO_FULL_ROUTE`).
 * Sign-off's drc checks a sample of 10 um windows of each die. Its own draw
   and four more seeds on the release's databases checked 112 of the slice's
   247 tiles (45.3%) and 1,342 of the top's 2,560 (52.4%), with no judged
@@ -197,8 +248,8 @@ The test command, which CI runs through `.ci/run`:
 
     make check
 
-It runs `signoff run --only lock,design,bench,mutants,coverage` at both
-levels, the slice flow through placement, early sign-off of both levels'
+It patches the design's sources (`make design-src`), then runs `signoff run
+--only lock,design,bench,mutants,coverage` at both levels, the slice flow through placement, early sign-off of both levels'
 constraints, the floorplan and scan target check with its self-test, the scan
 shift self-test, and the four-state reset simulation with its self-test. It
 takes about 12 minutes on 6 threads.
@@ -212,7 +263,9 @@ definitions and both IR reports, with a MANIFEST of each file's database, stage
 and checksum, held to its database by `make handoff-check`. It took 2 h 50 min
 at a302bf1, 3 h 17 min at b1f48d0 and 3 h 13 min at 6c18eb4 on this machine,
 and runs outside CI; its steps' logs and results
-are in build/signoff_all. `make signoff SIGNOFF_FROM=top` starts at the top's
+are in build/signoff_all. It has not yet run end to end on the present sources:
+layout 16 was built and judged by its steps run one by one
+(runs/alkes_mms/layout_16.rst). `make signoff SIGNOFF_FROM=top` starts at the top's
 build, on the slice already in the build folder, and stops at once if the
 slice's sign-off report (build/signoff/alkes_slice/report.json) is missing:
 the top's sign-off counts each slice copy with the power of that report, and
