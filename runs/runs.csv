@@ -92,3 +92,4 @@ alkes_mms,cts-16b,"cts-16a with the balancing counting nested leaves and no regi
 alkes_mms,cts-16c,"serial advance and serial write one cycle after the port, from registers (25,330 cells): balancing 205 buffers, sinks 456.3 to 536.3 ps (skew 80.0 ps); setup after repair +0.6 ps, hold +15.0 ps",0.6,,15.0,,,,2026-12-27
 alkes_mms,route-16,"global and detailed route of cts-16c (12 threads): no overflow; balancing on the global route's wires 4 buffers, sinks 463.7 to 555.3 ps; setup -45.2 ps and hold -37.1 ps at the global route; detailed route 0 violations after its 4th pass",-45.2,,-37.1,0,0,,2026-12-27
 alkes_mms,eco-16,"timing ECO on route-16 with sign-off's extraction (12 threads): before it setup -51.2 ps at SS (19 endpoints) and hold -53.9 ps at FF; balancing 66 buffers (sinks 482.5 to 581.7 ps), repair to +10.0 and +15.0 ps in its reading, 1,691 cells added, every signal net routed again, 0 router violations after pass 5; routed setup -17.8 ps, post-route pass 57 cells to SLVT, setup +7.7 ps at SS; hold +11.3 ps func, +0.9 ps capture, -3.2 ps shift (1 endpoint) at FF in its reading",7.7,,-3.2,,0,,2026-12-27
+alkes_mms,eco-16 sign-off,"signoff run signoff/alkes_mms.toml -j 11 without drc, lvs, bench, coverage and mutants (SIGNOFF FAIL, 17 pass): setup +7.7 ps at SS in func, hold +0.9 ps at FF (shift, capture, switch); switch setup -2.736 ns at SS (scan_en's tree, pending); crossings fail on u_ingress.serial_wdata_q; wire32368/A 320.1 ps; clock slew 116.0 ps at TT on 40 pins; switch budgets against the mean; levels fail on the slice's report; IR 1.85% at 576.3 mW; routing, equiv, gatesim pass; chains at most 786 flops, scan shift 73 of 73",7.7,,0.9,,0,6050.2,2026-12-27

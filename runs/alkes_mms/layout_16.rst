@@ -164,16 +164,29 @@ read:
      - the switch mode's ``scan_en`` window reads [-0.137, 0.363] ns against
        the mean arrival (0.637 ns at SS), where the configuration gives
        [0.5, 1.0] ns
+   * - ir
+     - pass, 1.85% at 576.3 mW (12.95 mV)
+   * - levels
+     - fails: the slice's report says FAIL (its ``scan_en`` port)
+   * - goals
+     - die area met; the bench's rate not judged, since the bench was left
+       out of this run
    * - equiv, gatesim, rtl, structure, grid, power, corners, parasitics,
-       constrained, exceptions, placement, macros, size
+       routing, constrained, exceptions, placement, macros, size
      - pass
+
+Hold read +0.9 ps at FF in shift, capture and switch and +11.3 ps in func,
+and setup +7.7 ps at SS in func. The ECO's own reading of one shift endpoint
+at -3.2 ps did not repeat on sign-off's extraction. The block's mean clock
+arrival was 509.99 ps at SS, 406.7 ps at TT and 353.0 ps at FF
+(``clock_arrival_clk_func``).
 
 The scan chains of eco-16 hold at most 786 flops in the top (chains 64 to
 71; chain 72 has 780) and 519 in the slices, and the shift simulation passed
 through all 73 chains of the block and the 8 of the slice.
 
 Not run or not finished on eco-16 when this record was written: drc, lvs,
-sign-off's IR, the flat timing, the clock report, make scan-enable at the
+the flat timing, the clock report, make scan-enable at the
 top, shift IR, the SLVT share, well taps, SRAM pads and the hand-off. Each
 failure above stands in signoff/pending with its cause. The crossings fault
 is a fault of the mend's RTL and needs the top's next layout; the ``scan_en``

@@ -127,7 +127,9 @@ The top was laid out again from the patched sources, on 12 threads from an
 empty build folder (runs/alkes_mms/layout_16.rst): 25,330 cells of its own at
 synthesis, the tree cts-16c, route-16 with no overflow and no router
 violation, and the timing ECO eco-16 (1,691 cells added, no router violation,
-57 cells swapped to SLVT). The slice was rebuilt from its unchanged flow and
+57 cells swapped to SLVT), built from the sources and flow of commit a5d9df7
+(the constraints' switch mode, added at 02cc55b, changes no flow step) and
+judged with the configuration of commit a1d6f5e. The slice was rebuilt from its unchanged flow and
 repeats route-6's figures; its sign-off with the switch mode fails only on its
 scan_en port, which has no input buffer (SIGNOFF FAIL, 26 checks pass; the row
 now stands in signoff/pending).
@@ -140,8 +142,11 @@ mutants 93.3% and 100% in control, as in release 1.1):
 
 | Figure | eco-16 | Source |
 |---|---|---|
-| Setup at SS, func, shift and capture | met | signoff slack |
-| Hold at FF, every mode | met | signoff slack |
+| Setup at SS, func | +7.7 ps (shift and capture +1,142 ps) | signoff slack |
+| Hold, every mode | met, +0.9 ps at FF in shift, capture and switch, +11.3 ps in func | signoff slack |
+| Static IR per rail, functional | 1.85% at 576.3 mW (limit 2.1%) | signoff ir |
+| Routing, antennas, equivalence, gate-level simulation, structure, power grid | pass | signoff |
+| Levels | fails, since the slice's report says FAIL (its scan_en port) | signoff levels |
 | Setup in the switch mode | -2.736 ns at SS, -1.150 ns at FF (scan_en's tree) | signoff slack |
 | Equivalence, gate-level simulation, structure, power grid, corners | pass | signoff |
 | Crossings | fails: u_ingress.serial_wdata_q loads held APB data without the write's qualifier | signoff crossings |
@@ -151,7 +156,7 @@ mutants 93.3% and 100% in control, as in release 1.1):
 | Scan chains, shift simulation | top chains at most 786 flops; 73 of 73 chains shifted | make chains, make scan-shift |
 
 Each failure stands in signoff/pending with its cause. drc, lvs, the flat
-timing, the clock report, the IR checks and the hand-off had not been run on
+timing, the clock report, shift IR and the hand-off had not been run on
 eco-16, or had not finished, when these figures were written, so eco-16 is
 neither signed off nor handed off.
 
