@@ -185,8 +185,13 @@ The scan chains of eco-16 hold at most 786 flops in the top (chains 64 to
 71; chain 72 has 780) and 519 in the slices, and the shift simulation passed
 through all 73 chains of the block and the 8 of the slice.
 
-Not run or not finished on eco-16 when this record was written: drc, lvs,
-the flat timing, the clock report, make scan-enable at the
+``make flat-timing`` (both netlists, stitched parasitics) met func, shift and
+capture at SS and FF, with setup +6.3 ps at SS and hold +0.9 ps at FF
+(``u_apb.serial_wdata[14]`` to ``u_ingress.serial_wdata_q[14]`` in shift and
+capture), and missed setup in switch by 2,941 ps at SS and 1,377 ps at FF, to
+an SRAM enable of slice 0 (runs/alkes_mms/flat_timing_eco16.txt).
+
+Not run or not finished on eco-16 when this record was written: drc, lvs, the clock report, make scan-enable at the
 top, shift IR, the SLVT share, well taps, SRAM pads and the hand-off. Each
 failure above stands in signoff/pending with its cause. The crossings fault
 is a fault of the mend's RTL and needs the top's next layout; the ``scan_en``
