@@ -331,6 +331,12 @@ nearest scan flop at FF and 1,173.6 ps to the farthest SRAM enable at SS,
 from the slice's pin (``make scan-enable FLAT_LEVEL=slice`` on the routed
 slice of the present build, whose excerpt is kept with the slice's runs).
 
+On eco-16 the enable misses the window in column 0 (runs/alkes_mms/scan_enable.txt).
+The flows of both levels left ``scan_en`` untimed, so its net is a chain of
+slew repair buffers rather than a tree, and it reaches slice 0's SRAM enables
+4.76 ns after the pin at SS. Until a layout with a buffered tree is handed
+off, the window cannot be used with this block.
+
 .. list-table::
    :header-rows: 1
 
@@ -341,29 +347,29 @@ slice of the present build, whose excerpt is kept with the slice's runs).
      - Setup slack at SS (ps)
      - Run
    * - 0 (slices 0 and 1, the top)
-     - not measured yet
-     - not measured yet
-     - not measured yet
-     - not measured yet
-     - make scan-enable on the final databases
+     - 24.8
+     - 4,763.5
+     - 7,613.3
+     - -2,941.0
+     - eco-16
    * - 1 (slices 2 and 3)
-     - not measured yet
-     - not measured yet
-     - not measured yet
-     - not measured yet
-     - make scan-enable on the final databases
+     - 751.1
+     - 2,801.1
+     - 5,951.0
+     - 1,255.2
+     - eco-16
    * - 2 (slices 4 and 5)
-     - not measured yet
-     - not measured yet
-     - not measured yet
-     - not measured yet
-     - make scan-enable on the final databases
+     - 611.9
+     - 2,941.7
+     - 3,356.9
+     - 3,572.3
+     - eco-16
    * - 3 (slices 6 and 7)
-     - not measured yet
-     - not measured yet
-     - not measured yet
-     - not measured yet
-     - make scan-enable on the final databases
+     - 1,107.8
+     - 3,889.8
+     - 1,279.6
+     - 5,202.0
+     - eco-16
 
 Power
 -----

@@ -191,8 +191,13 @@ capture at SS and FF, with setup +6.3 ps at SS and hold +0.9 ps at FF
 capture), and missed setup in switch by 2,941 ps at SS and 1,377 ps at FF, to
 an SRAM enable of slice 0 (runs/alkes_mms/flat_timing_eco16.txt).
 
-Not run or not finished on eco-16 when this record was written: drc, lvs, the clock report, make scan-enable at the
-top, shift IR, the SLVT share, well taps, SRAM pads and the hand-off. Each
+``make scan-enable`` on the same inputs gives the enable's delay from the pin
+by column: column 0 (slices 0 and 1 and the top) 24.8 ps to 4,763.5 ps and
+setup -2,941.0 ps at SS, columns 1 to 3 met (setup +1,255.2, +3,572.3 and
++5,202.0 ps at SS), hold met everywhere (runs/alkes_mms/scan_enable.txt).
+
+Not run or not finished on eco-16 when this record was written: drc, lvs, the
+clock report, shift IR, the SLVT share, well taps, SRAM pads and the hand-off. Each
 failure above stands in signoff/pending with its cause. The crossings fault
 is a fault of the mend's RTL and needs the top's next layout; the ``scan_en``
 tree at both levels, the slice's ``scan_en`` port buffer and the clock slew
