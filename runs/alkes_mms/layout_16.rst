@@ -196,8 +196,12 @@ by column: column 0 (slices 0 and 1 and the top) 24.8 ps to 4,763.5 ps and
 setup -2,941.0 ps at SS, columns 1 to 3 met (setup +1,255.2, +3,572.3 and
 +5,202.0 ps at SS), hold met everywhere (runs/alkes_mms/scan_enable.txt).
 
-Not run or not finished on eco-16 when this record was written: drc, lvs, the
-clock report, shift IR, the SLVT share, well taps, SRAM pads and the hand-off. Each
+``make clock-report`` passed: the block's insertion 579.4 ps with 90.7 ps of
+skew at SS and 424.6 ps with 94.1 ps at FF, each slice 253.1 to 254.6 ps from
+its pin at SS with 57.9 ps of skew (runs/alkes_mms/clock_report_eco16.txt).
+
+Not run or not finished on eco-16 when this record was written: drc, lvs,
+shift IR, the SLVT share, well taps, SRAM pads and the hand-off. Each
 failure above stands in signoff/pending with its cause. The crossings fault
 is a fault of the mend's RTL and needs the top's next layout; the ``scan_en``
 tree at both levels, the slice's ``scan_en`` port buffer and the clock slew

@@ -154,10 +154,11 @@ mutants 93.3% and 100% in control, as in release 1.1):
 | Clock slew at TT | 40 of 7,069 clock pins over 60 ps, worst 116.0 ps | signoff clocks |
 | Switch-mode budgets | scan_en's window counted from the ideal edge, not the mean | signoff sdc |
 | Flat timing, both netlists | func, shift and capture met at SS and FF (setup +6.3 ps, hold +0.9 ps); switch setup -2,941 ps at SS | make flat-timing (runs/alkes_mms/flat_timing_eco16.txt) |
+| Insertion from `clk`, skew across the block | 579.4 ps and 90.7 ps at SS, 424.6 ps and 94.1 ps at FF (limits 595 ps, 100 ps); slices 253.1 to 254.6 ps at SS | make clock-report (runs/alkes_mms/clock_report_eco16.txt) |
 | scan_en in the switch mode, by column | column 0 misses setup by 2,941 ps at SS (tree up to 4.76 ns); columns 1 to 3 meet | make scan-enable (runs/alkes_mms/scan_enable.txt) |
 | Scan chains, shift simulation | top chains at most 786 flops; 73 of 73 chains shifted | make chains, make scan-shift |
 
-Each failure stands in signoff/pending with its cause. drc, lvs, the clock report, shift IR and the hand-off had not been run on
+Each failure stands in signoff/pending with its cause. drc, lvs, shift IR and the hand-off had not been run on
 eco-16, or had not finished, when these figures were written, so eco-16 is
 neither signed off nor handed off.
 
