@@ -1,5 +1,5 @@
 The top laid out again with the dedup window and the serial counter mend (layout 16)
-===================================================================================
+====================================================================================
 
 The top was laid out anew from its sources, with release 1.1's RTL and the
 patches of eco/dedup_window and eco/serial_counter applied (``make
