@@ -241,14 +241,21 @@ if {$mode eq "func"} {
     }
   }
 
-  # Let scan_en change from 0.5 to 1.0 ns after the rising edge of scan_clk3 at the pin,
-  # so that every column takes the new value on its next rising edge, column 0 first at
-  # 2.5 ns after scan_clk3 and column 3 last at 10 ns. The window counts from the tester's
-  # edge at the pin, not from the registers' mean arrival. Its start keeps hold in
-  # column 3 and its end leaves setup time in column 0 for the slices' enable trees.
+  # Let scan_en change from 7.5 to 8.0 ns after the rising edge of scan_clk0, counted from
+  # the mean arrival at the registers as every port budget is: within 0.5 ns after
+  # scan_clk3's edge. Column 0 takes the new value on its next edge, 2.5 ns after
+  # scan_clk3's, and columns 1 to 3 on theirs, one tester cycle after the scan_clk0 edge
+  # that the window counts from. The window's start keeps hold in column 3 and its end
+  # leaves column 0 about 1.6 ns for the enable's tree at both levels.
   if {$mode eq "switch"} {
-    set_input_delay -clock scan_clk3 -min 500 [get_ports scan_en]
-    set_input_delay -clock scan_clk3 -max 1000 [get_ports scan_en]
+    set outside [at_mean_arrival scan_clk0]
+    set_input_delay {*}$outside -min 7500 [get_ports scan_en]
+    set_input_delay {*}$outside -max 8000 [get_ports scan_en]
+    # Columns 1 to 3 capture scan_en on their second edge after the scan_clk0 edge that
+    # launches it: the window lies after scan_clk1, scan_clk2 and scan_clk3 have risen in
+    # that tester cycle (2.5, 5.0 and 7.5 ns), so their first edges are the last of the
+    # old value and their hold checks stay on those edges.
+    set_multicycle_path -setup 2 -from [get_ports scan_en] -to [get_clocks {scan_clk1 scan_clk2 scan_clk3}]
   }
 
   # resets

@@ -116,11 +116,11 @@ set_input_delay {*}$outside -min 0 $scan_inputs
 set_output_delay {*}$outside -max $outside_delay [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
-# The top changes scan_en from 0.5 to 1.0 ns after the rising edge of column 3's clock.
-# It reaches a slice of column 3 at least 100 ps after that column's mean clock arrival,
-# and leaves a slice of column 0 20% of the period for its enable tree, whose chain of
-# repair buffers takes over 1 ns at SS.
+# The top changes scan_en from 7.5 to 8.0 ns after the mean arrival of column 0's clock,
+# and its own tree takes up to 0.5 ns to the slices of column 0, which leaves them about
+# 1.1 ns for theirs. It reaches a slice of column 3 at least 100 ps after that column's
+# mean clock arrival.
 if {$slice_mode eq "switch"} {
-  set_input_delay {*}$outside -max [expr {0.8 * $slice_period}] [get_ports scan_en]
+  set_input_delay {*}$outside -max [expr {0.85 * $slice_period}] [get_ports scan_en]
   set_input_delay {*}$outside -min 100 [get_ports scan_en]
 }

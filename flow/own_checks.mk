@@ -109,7 +109,7 @@ flat-timing-selftest-top:
 	@$(call own_expect_line,delays moved to,$(OWN_SELFTEST)/flat_timing/apb_output_hold.log)
 
 # The slice with scan_en changing 100 ps before the next edge, and with scan_en held. Then
-# the top with the window opening 2.0 ns before the edge of scan_clk3, which must miss
+# the top with the window opening 2.5 ns before the edge of scan_clk3, which must miss
 # hold in column 3.
 ENABLE_SELFTEST_INPUTS = --level slice --slice-netlist $(FLAT_SLICE_NETLIST) --slice-spef $(FLAT_SLICE_SPEF) \
 	--mode switch --jobs 2

@@ -39,13 +39,13 @@ modes = ["switch"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.300]
 
-# scan_en changes from 0.5 to 1.0 ns after the tester's scan_clk3 edge, and every other
-# port is timed as in shift and capture. scan_clk3 clocks no register of the top, so its
-# mean arrival here is the ideal edge at the pin.
+# scan_en changes from 7.5 to 8.0 ns after scan_clk0's mean arrival at the registers,
+# within 0.5 ns after scan_clk3's edge, and every other port is timed as in shift and
+# capture.
 [[timing.port]]
 name = ["scan_en"]
 modes = ["switch"]
-input_ns = [0.5, 1.0]
+input_ns = [7.5, 8.0]
 
 [[timing.port]]
 name = ["apb_*", "scan_*", "in_*", "out_*"]

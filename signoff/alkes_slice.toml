@@ -66,12 +66,13 @@ output_ns = [0.0, 7.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
-# The top changes scan_en in a window after column 3's clock edge that reaches the
-# slice at least 100 ps after its mean clock arrival and leaves it 20% of the period.
+# The top changes scan_en in a window 7.5 to 8.0 ns after column 0's clock edge. It
+# reaches the slice at least 100 ps after its mean clock arrival and leaves it 15% of
+# the period.
 [[timing.port]]
 name = ["scan_en"]
 modes = ["switch"]
-input_ns = [0.1, 8.0]
+input_ns = [0.1, 8.5]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]

@@ -63,7 +63,7 @@
    end
  
    // look up the head beat's stream
-@@ -165,43 +184,90 @@
+@@ -165,40 +184,91 @@
      end
    end
  
@@ -76,8 +76,7 @@
 +  // are accepted but not yet counted in the stream table above.
 +  assign in_tid_onehot = 8'b1 << in_tid;
 +
-   always_comb begin
--    serial_written = serial_value;
++  always_comb begin
 +    port_first = 1'b1;
 +    port_end = in_tlast;
 +    for (int t = 0; t < 8; t++) begin
@@ -119,7 +118,8 @@
 +  assign serial_value[47:24] = serial_count[47:24] + {23'd0, serial_pending && serial_carry};
 +  assign serial_write_q = (serial_write_lo_q != 4'b0) || (serial_write_hi_q != 2'b0);
 +
-+  always_comb begin
+   always_comb begin
+-    serial_written = serial_value;
 +    serial_taken = serial_value;
      for (int b = 0; b < 4; b++) begin
 -      if (serial_write_lo[b]) begin
@@ -165,17 +165,18 @@
 +      serial_pending <= first_beat;
 +      serial_write_lo_q <= serial_write_lo;
 +      serial_write_hi_q <= serial_write_hi;
++    end
++  end
++
++  // The written data is taken with the write strobes, so that it is loaded only while the
++  // APB unit holds the access after the synchronized request.
++  always_ff @(posedge clk) begin
++    if ((serial_write_lo != 4'b0) || (serial_write_hi != 2'b0)) begin
++      serial_wdata_q <= serial_wdata;
      end
    end
  
-+  always_ff @(posedge clk) begin
-+    serial_wdata_q <= serial_wdata;
-+  end
-+
-   // descriptor halves
-   always_ff @(posedge clk) begin
-     if (!rst_n) begin
-@@ -214,7 +280,7 @@
+@@ -214,7 +284,7 @@
    end
  
    always_ff @(posedge clk) begin
@@ -184,7 +185,7 @@
      desc_close_data <= {head_lost, head_short, head_count};
    end
  
-@@ -224,4 +290,8 @@
+@@ -224,4 +294,8 @@
    assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n, 8)) go |-> (head_count != 9'd511) || head_end)
      else $error("block passed 512 beats");
  

@@ -71,7 +71,8 @@ export M7_STRAP_SPACING ?= 0.096
 # scan: every flop becomes a scan flop after the floorplan, and the chains are stitched
 # by location after global placement
 export POST_FLOORPLAN_TCL = $(ALKES_ROOT)/flow/scan/scan_swap.tcl
-export POST_GLOBAL_PLACE_TCL = $(ALKES_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(ALKES_FLOW)/place_gp_post.tcl
+export SCAN_SCRIPTS_DIR = $(ALKES_ROOT)/flow/scan
 
 # power bumps: 50 um array centred on the die, 25 um pads
 export BUMP_PITCH        = 50
@@ -123,6 +124,9 @@ export CTS_LEAF_REACH    ?= 45
 # ("gates") stay where the tree builder hung them (flow/alkes_mms/cts_post.tcl)
 export CTS_LEAF_FANOUT   ?= 24
 export CTS_REHANG_KINDS  ?= registers
+# A register leaf spread wider than this (um, width plus height) after the rehang is
+# split into parts with copies of its buffer (flow/alkes_mms/cts_post.tcl)
+export CTS_LEAF_SPAN     ?= 90
 # After the tree, the top's branches are balanced at SS into a window of the plan's
 # 80 ps of block skew that ends at the slices' latest register (flow/alkes_mms/clock_balance.tcl)
 export CTS_BALANCE_END   ?= slices

@@ -75,6 +75,50 @@ puts "clock tree: $rehung_count sinks hung on a nearer leaf buffer"
 set leaf_count [place_clock_leaves $::env(CTS_LEAF_REACH)]
 puts "clock tree: $leaf_count more leaf buffers brought to their registers"
 
+# Split a register leaf whose registers still spread over more than CTS_LEAF_SPAN um
+# (width plus height) once no nearer leaf took them: its buffer at their centre drives
+# a wire to both ends. On eco-16, clknet_leaf_50_core_clk_regs spread 22 registers of the
+# egress queue over 166 x 18 um, and 40 register clock pins read up to 116 ps of clock
+# slew at TT against 60 ps. The registers are halved along the longer side until each
+# part spans at most the limit; the part nearest the buffer stays on it and each other
+# part gets a copy of the buffer, fed from the same net, at its centre. This runs ahead
+# of the balancing below, which counts the copies' delay.
+set split_span [ord::microns_to_dbu $::env(CTS_LEAF_SPAN)]
+set split_count 0
+dict for {net entry} [clock_leaf_nets] {
+  lassign $entry driver sinks kind
+  if {$kind ne "registers" || [llength $sinks] < 2} {
+    continue
+  }
+  lassign [iterm_span $sinks] width height
+  if {$width + $height <= $split_span} {
+    continue
+  }
+  set parts [split_parts $sinks $split_span]
+  lassign [$driver getLocation] driver_x driver_y
+  set nearest 0
+  set nearest_distance -1
+  set centres {}
+  foreach part $parts {
+    set centre [iterm_centre $part]
+    set distance [expr {abs([lindex $centre 0] - $driver_x) + abs([lindex $centre 1] - $driver_y)}]
+    if {$nearest_distance < 0 || $distance < $nearest_distance} {
+      set nearest_distance $distance
+      set nearest [llength $centres]
+    }
+    lappend centres $centre
+  }
+  for {set index 0} {$index < [llength $parts]} {incr index} {
+    if {$index != $nearest} {
+      incr split_count
+      copy_leaf_buffer $driver [lindex $parts $index] [lindex $centres $index] clock_leaf_split_$split_count
+    }
+  }
+  puts [format "clock tree: leaf %s, %d registers over %.1f x %.1f um, split in %d parts" \
+    [$net getName] [llength $sinks] [ord::dbu_to_microns $width] [ord::dbu_to_microns $height] [llength $parts]]
+}
+puts "clock tree: $split_count copies of leaf buffers for spread leaves"
+
 estimate_parasitics -placement
 
 # Balance the block's clock: the tree builder delayed the trunk above the slices and the

@@ -163,7 +163,7 @@ set setup_margin $::env(ECO_SETUP_MARGIN)
 set test_clock_margin 15
 
 # Report the routed top before any change
-foreach mode {func shift capture} {
+foreach mode {func shift capture switch} {
   read_mode $mode $signoff_spef
   report_mode before $mode
 }
@@ -379,8 +379,9 @@ while {1} {
 }
 
 # Repair each mode in turn, then check each again, with func last so that the
-# last setup repair is made on func.
-foreach mode {capture shift func capture shift func} {
+# last setup repair is made on func. The switch mode, whose paths start only at
+# scan_en, comes first and once.
+foreach mode {switch capture shift func capture shift func} {
   read_mode $mode $signoff_spef
   report_mode repairing $mode
   if {[worst_slack -max] < $setup_margin} {
@@ -489,7 +490,7 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/eco.spef
 set eco_spef [dict create slow $::env(RESULTS_DIR)/eco.spef fast $::env(RESULTS_DIR)/eco.spef]
-foreach mode {shift capture func} {
+foreach mode {switch shift capture func} {
   read_mode $mode $eco_spef 0
   report_mode routed $mode
 }

@@ -95,8 +95,12 @@ proc fence_cells {name insts x_start direction density} {
 # pulls them towards the centre, and the 600 ps after the input delay go to the wire.
 # The loop from the head register through the beat decision back to in_tready is fenced
 # whole, because with only the input registers fenced it crossed the spine twice. The
-# serial counter and the descriptor registers stay free, since they serve the APB and
-# lookup units at the centre.
+# descriptor registers stay free, since they serve the lookup unit at the centre. The
+# serial counter is fenced too: each block's serial goes from it into the skid and head
+# registers in one core cycle, while the APB reads and writes it over bounds of 2 ns and
+# more. Left free, it stood towards the APB unit, and its increment reached
+# u_ingress.head_serial over about 480 ps of wire, -59 ps after the tree (layout 17's
+# trial placement).
 set nets {}
 foreach port [$block getBTerms] {
   if {[regexp {^in_t(valid|data|last|id)} [$port getName]] && [$port getNet] ne "NULL"} {
@@ -124,7 +128,7 @@ while {[llength $nets] > 0} {
 }
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[regexp {^u_(ingress|distributor)\.} $name] && ![regexp {^u_ingress\.(serial|desc)_} $name]} {
+  if {[regexp {^u_(ingress|distributor)\.} $name] && ![regexp {^u_ingress\.desc_} $name]} {
     dict set fenced $name $inst
   }
 }

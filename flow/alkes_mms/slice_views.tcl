@@ -29,6 +29,11 @@ set ::env(SIGNOFF_MODE) func
 set ::env(SLICE_VIEW_NO_DRIVERS) 1
 read_sdc $::env(SLICE_SDC)
 
+# Leave scan_en free, which func holds at 0, so that the model carries the enable's setup
+# and hold arcs and the scan inputs' arcs through the flops' scan inputs. The top's test
+# modes time those paths through the model; in func the top holds scan_en at 0 itself.
+unset_case_analysis [get_ports scan_en]
+
 # Give the model the slice's wire delays: extracted once routed, estimated before
 source $::env(LAYER_PARASITICS_FILE)
 set spef [file rootname $database].spef
