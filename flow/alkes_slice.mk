@@ -60,9 +60,15 @@ slice-picture: slice-place
 		openroad -no_init -exit -threads 1 flow/alkes_slice/picture_boxes.tcl
 	$(PYTHON_EXE) flow/alkes_slice/picture.py $(SLICE_PICTURE_DIR)/place.txt runs/alkes_slice/place.png
 
-# Slew ECO on the routed slice: drivers of nets near the slew limit take their SLVT twin,
-# then the final report and the GDS are made again.
+# ECO on the routed slice: paths to endpoints under SLICE_ECO_HOLD_MARGIN ps of hold at
+# the fast corner take RVT twins of their buffers and inverters (none: the database stays
+# as it is), drivers of nets near the slew limit take their SLVT twin, then the final
+# report and the GDS are made again. The flow's extraction read hold 2.1 ps below
+# sign-off's on route-7.
+SLICE_ECO_HOLD_MARGIN ?= 4
 slice-eco: slice-final
+	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/alkes_slice/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco_hold \
+		ECO_HOLD_MARGIN=$(SLICE_ECO_HOLD_MARGIN)
 	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/alkes_slice/eco_slew.tcl RUN_LOG_NAME_STEM=6_0_eco_slew
 	touch $(SLICE_RESULTS)/6_1_fill.sdc
 	$(SLICE_ORFS) do-6_report do-gds
