@@ -93,3 +93,10 @@ alkes_mms,cts-16c,"serial advance and serial write one cycle after the port, fro
 alkes_mms,route-16,"global and detailed route of cts-16c (12 threads): no overflow; balancing on the global route's wires 4 buffers, sinks 463.7 to 555.3 ps; setup -45.2 ps and hold -37.1 ps at the global route; detailed route 0 violations after its 4th pass",-45.2,,-37.1,0,0,,2026-12-27
 alkes_mms,eco-16,"timing ECO on route-16 with sign-off's extraction (12 threads): before it setup -51.2 ps at SS (19 endpoints) and hold -53.9 ps at FF; balancing 66 buffers (sinks 482.5 to 581.7 ps), repair to +10.0 and +15.0 ps in its reading, 1,691 cells added, every signal net routed again, 0 router violations after pass 5; routed setup -17.8 ps, post-route pass 57 cells to SLVT, setup +7.7 ps at SS; hold +11.3 ps func, +0.9 ps capture, -3.2 ps shift (1 endpoint) at FF in its reading",7.7,,-3.2,,0,,2026-12-27
 alkes_mms,eco-16 sign-off,"signoff run signoff/alkes_mms.toml -j 11 without drc, lvs, bench, coverage and mutants (SIGNOFF FAIL, 17 pass): setup +7.7 ps at SS in func, hold +0.9 ps at FF (shift, capture, switch); switch setup -2.736 ns at SS (scan_en's tree, pending); crossings fail on u_ingress.serial_wdata_q; wire32368/A 320.1 ps; clock slew 116.0 ps at TT on 40 pins; switch budgets against the mean; levels fail on the slice's report; IR 1.85% at 576.3 mW; routing, equiv, gatesim pass; chains at most 786 flops, scan shift 73 of 73",7.7,,0.9,,0,6050.2,2026-12-27
+alkes_slice,route-7,"layout 17: the slice from synthesis (its switch-mode constraints changed) with the scan_en tree after global placement (4,165 loads, 261/27/3 buffers and a root that is the port buffer), make signoff at c34e00f, 6 threads: tree step +1.95 ps setup, +10.0 ps hold; router 0 violations; first sign-off FAIL (25 pass): hold -4.1 ps at FF at u_history_1 wd_in[114], and the port buffer's pending row left with nothing to hold; scan_en 102.5 to 381.2 ps from the pin, switch setup +753.0 ps",10.4,,-4.1,0,0,3673.2,2026-12-27
+alkes_slice,route-7 hold ECO,"make slice-eco with the hold step (ca4fa03): place3743 and place3732 to RVT, flow extraction -6.2 to -1.1 ps; timing views unchanged byte for byte; sign-off SIGNOFF PASS (27 pass): setup +10.4 ps, hold +1.0 ps; shift IR 0.068% at 29.0 mW",10.4,,1.0,,0,3673.2,2026-12-27
+alkes_mms,cts-17t1,"trial on layout 16's slice views: scan_en tree (598/75/10/2, 18 repeaters), six spread leaves split (14 copies), serial counter outside the ingress fence; balancing 229 buffers, sinks 434.6 to 536.3 ps; setup after repair -59.4 ps at u_ingress.head_serial[47] (increment to the fenced head registers over about 480 ps of wire)",-59.4,,15.0,,,,2026-12-27
+alkes_mms,cts-17t2,"cts-17t1 with the serial counter in the ingress fence: balancing 1,087 buffers, sinks 476.9 to 587.1 ps; setup after repair -6.5 ps at u_egress_queue.u_out_gate ENA",-6.5,,15.0,,,,2026-12-27
+alkes_mms,cts-17,"layout 17 (make signoff at c34e00f, 12 threads, route-7's slice views): 25,258 cells; scan_en tree 7,166 loads, 598/75/10/2 buffers, 23 repeaters; 16 leaf copies; balancing 1,245 buffers, sinks 459.7 to 601.2 ps (skew 141.6 ps); setup after repair -0.8 ps, hold +15.0 ps",-0.8,,15.0,,,,2026-12-27
+alkes_mms,route-17,"global and detailed route of cts-17: no overflow; balancing on the global route 1,619 buffers, sinks 496.9 to 682.0 ps (skew 185.1 ps); setup -107.0 ps and hold -36.7 ps at the global route (decision unit's held registers, u_ingress.serial_wdata_q's enable); detailed route 0 violations",-107.0,,-36.7,0,0,,2026-12-27
+alkes_mms,eco-17,"timing ECO on route-17 with sign-off's extraction: before it setup -85.2 ps (52 endpoints), hold -43.5 ps; balancing 536 buffers to 549.9 to 693.7 ps; repair to -72.6 ps and +15.0 ps, 1,933 cells added, every signal net routed again, 0 router violations; routed -52.1 ps; post-route pass 95 cells to SLVT, -28.4 ps at u_egress_queue.u_out_gate ENA from out_ready; switch setup +678.0 ps",-28.4,,3.9,,0,,2026-12-27
