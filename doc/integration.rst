@@ -23,11 +23,13 @@ was eco-8, as the release notes give.
 
 The present sources are release 1.1 with two changes that are not released:
 the ``DEDUP_WINDOW`` register and the serial counter mend (*Alkes-MMS
-interface*, Registers). Their top is laid out again as eco-16, with the same
-outline, pins and slices. eco-16 is not signed off and no hand-off has been
-written from it, so every figure below that names eco-15 is release 1.1's,
-and the switch mode (Scan, below) is the only part of these notes measured on
-eco-16.
+interface*, Registers), and a buffer tree for ``scan_en`` at both levels
+(Scan, below). Both levels are laid out again as layout 17, with the same
+outline, pins and floorplans: the slice as route-7, signed off, and the top
+as eco-17, which is not signed off (it misses setup by 25.9 ps at one clock
+gate's enable, and the block's clock insertion and skew). Every figure below
+that names eco-15 is therefore release 1.1's, and the switch mode (Scan,
+below) is the only part of these notes measured on layout 17.
 
 Outline and pins
 ----------------
@@ -88,8 +90,8 @@ Port budgets, drivers and loads
 Budgets count from the mean arrival of the clock at the block's registers,
 which the SDC of each mode gives as a reference pin. The block takes the rest
 of the cycle. Your logic must deliver inputs and take outputs within the
-outside share. ``scan_en`` is the exception: its window counts from the
-tester's edge of ``scan_clk3`` at the pin (see Scan below).
+outside share. In the switch mode, ``scan_en`` has a window late in the
+period instead of a budget (see Scan below).
 
 .. list-table::
    :header-rows: 1
@@ -126,9 +128,10 @@ tester's edge of ``scan_clk3`` at the pin (see Scan below).
      - 6.0 ns
    * - ``scan_en``
      - switch
-     - ``scan_clk3``, ideal edge at the pin
-     - changes from 0.5 to 1.0 ns after the rising edge
-     - 1.5 ns until the next rising edge of ``scan_clk0``
+     - ``scan_clk0``
+     - changes from 7.5 to 8.0 ns after the rising edge
+     - 2.0 ns until the next rising edge of ``scan_clk0``, and a period more
+       for columns 1 to 3
    * - ``rst_n``, ``apb_presetn``
      - every mode
      - none
@@ -311,31 +314,34 @@ the block is the test clock of the slice's column.
 
 Change ``scan_en`` only in the quarter period between a rising edge of
 ``scan_clk3`` and the next rising edge of ``scan_clk0``, within the window
-that Port budgets gives. Each column then takes the new value on its own
-next rising edge, column 0 (with the top) 2.5 ns after ``scan_clk3``, column 1
-after 5.0 ns, column 2 after 7.5 ns and column 3 after 10 ns. All four
-therefore switch between shift and capture in the same tester cycle, the one
-that begins with ``scan_clk0``. A change at any other time reaches some
-columns a cycle later than others. The window's start protects hold in
-column 3, whose clock edge it follows, and its end leaves setup time in
-column 0, whose edge comes next.
+that Port budgets gives: 7.5 to 8.0 ns after the rising edge of ``scan_clk0``
+at the registers, that is within 0.5 ns after the edge of ``scan_clk3``. Each
+column then takes the new value on its own next rising edge, column 0 (with
+the top) 2.5 ns after ``scan_clk3``, column 1 after 5.0 ns, column 2 after
+7.5 ns and column 3 after 10 ns. All four therefore switch between shift and
+capture in the same tester cycle, the one that begins with ``scan_clk0``. A
+change at any other time reaches some columns a cycle later than others. The
+window's start protects hold in column 3, whose clock edge it follows, and
+its end leaves setup time in column 0, whose edge comes next.
 
 The SDC of the switch mode times this change: ``scan_mode`` is held at 1,
-``scan_en`` is free and launched by ``scan_clk3``, and every other port is
-constrained as in shift and capture. ``make scan-enable`` reports the delay
-of ``scan_en`` from the pin to the enable pins of each column (every scan
-flop's ``SE``, every clock gate's ``SE`` and every SRAM enable) on the flat
-design, with the worst slack of the paths from ``scan_en``. The delays
-include the input's driver. Inside a slice, the enable takes 13.7 ps to the
-nearest scan flop at FF and 1,173.6 ps to the farthest SRAM enable at SS,
-from the slice's pin (``make scan-enable FLAT_LEVEL=slice`` on the routed
-slice of the present build, whose excerpt is kept with the slice's runs).
+``scan_en`` is free, with its input delay on ``scan_clk0``, and every other
+port is constrained as in shift and capture. Columns 1 to 3 capture it on
+their second edge after the launching edge of ``scan_clk0`` (a multicycle of
+2 for setup), since their first edges in that tester cycle come before the
+window. ``make scan-enable`` reports the delay of ``scan_en`` from the pin to
+the enable pins of each column (every scan flop's ``SE``, every clock gate's
+``SE`` and every SRAM enable) on the flat design, with the worst slack of the
+paths from ``scan_en``. The delays include the input's driver. Both levels
+give ``scan_en`` a buffer tree, built by location after placement, whose root
+is the pin's input buffer.
 
-On eco-16 the enable misses the window in column 0 (runs/alkes_mms/scan_enable.txt).
-The flows of both levels left ``scan_en`` untimed, so its net is a chain of
-slew repair buffers rather than a tree, and it reaches slice 0's SRAM enables
-4.76 ns after the pin at SS. Until a layout with a buffered tree is handed
-off, the window cannot be used with this block.
+On eco-17 the enable meets the window in every column at SS and FF
+(runs/alkes_mms/scan_enable.txt). Inside a slice, it takes 102.5 ps to the
+nearest scan flop at FF and 381.2 ps to the farthest SRAM enable at SS, from
+the slice's pin (``make scan-enable FLAT_LEVEL=slice`` on the slice's routed
+database, runs/alkes_slice/scan_enable.txt). The delays by column, from the
+pin:
 
 .. list-table::
    :header-rows: 1
@@ -347,29 +353,29 @@ off, the window cannot be used with this block.
      - Setup slack at SS (ps)
      - Run
    * - 0 (slices 0 and 1, the top)
-     - 24.8
-     - 4,763.5
-     - 7,613.3
-     - -2,941.0
-     - eco-16
+     - 160.1
+     - 1,010.1
+     - 7,524.3
+     - 616.7
+     - eco-17
    * - 1 (slices 2 and 3)
-     - 751.1
-     - 2,801.1
-     - 5,951.0
-     - 1,255.2
-     - eco-16
+     - 318.7
+     - 818.1
+     - 5,365.8
+     - 3,017.2
+     - eco-17
    * - 2 (slices 4 and 5)
-     - 611.9
-     - 2,941.7
-     - 3,356.9
-     - 3,572.3
-     - eco-16
+     - 262.6
+     - 697.1
+     - 2,811.7
+     - 5,647.4
+     - eco-17
    * - 3 (slices 6 and 7)
-     - 1,107.8
-     - 3,889.8
-     - 1,279.6
-     - 5,202.0
-     - eco-16
+     - 392.8
+     - 903.5
+     - 415.9
+     - 7,967.4
+     - eco-17
 
 Power
 -----

@@ -381,48 +381,45 @@ rising edge, column 0 after 2.5 ns and column 3 after 10 ns, and all of them
 switch between shift and capture in the tester cycle that begins with
 ``scan_clk0``. Column 3 bounds the start of the change, for hold, and column
 0 its end, for setup. The switch mode of each SDC times the change with
-``scan_en`` free. For a change ``t`` after the ``scan_clk3`` edge at the pin,
+``scan_en`` free. Like every port budget, the window counts from the mean
+arrival ``m`` of ``scan_clk0`` at the registers: a change ``t`` after it,
 with ``d`` the delay from the pin to an enable pin (the top's branch and the
-slice's tree) and ``L`` a column's clock arrival:
+slice's tree) and ``L`` a column's clock arrival, must meet
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - Condition
-     - With the slice's tree
+     - With ``t`` from 7.5 to 8.0 ns
    * - hold, column 3, FF
-     - ``t + d_min >= L_max + hold + 8 ps``
-     - ``t >= 420 ps - d_top,min``
+     - ``m + t + d_min >= 7.5 ns + L_max + hold + 8 ps``
+     - ``d_min >= L_max - m + hold + 8 ps``
    * - setup, column 0, SS
-     - ``t + d_max + setup + 300 ps <= 2.5 ns + L_min``
-     - ``t <= 1,470 ps - d_top,max``
+     - ``m + t + d_max + setup + 300 ps <= 10 ns + L_min``
+     - ``d_max <= 1.7 ns - setup - (m - L_min)``
 
-The slice's flow holds ``scan_en`` at 0 and the top's flow times nothing from
-it, so only slew and load repair buffer the enable, and in the slice it is a
-chain of repair buffers. On the routed slice it
-takes 13.7 ps from the slice's pin to the nearest scan flop at FF, whose
-hold is about 10 ps, and 1,173.6 ps to the farthest SRAM enable at SS, whose
-setup is 50 ps (``make scan-enable FLAT_LEVEL=slice``). The clock arrivals are
-those of ``clk`` on eco-15, 417.8 ps at most at FF and 495.3 ps at least at
-SS, which stand in for the scan clocks (estimate). The window is therefore
-0.5 to 1.0 ns after the ``scan_clk3`` edge. It holds in column 3 with about
-80 ps plus the top's shortest branch to spare, and in column 0 it leaves the
-top's longest branch about 470 ps at SS. The top's branches are measured by
-``make scan-enable`` on the flat design. On the placed top of the present
-build (3_place, wires estimated from the placement), the top's enable is also
-a chain of repair buffers: it reaches the pins of slices 0 and 1 after about
-3.3 ns at SS, and the enable pins of column 0 after up to 4.46 ns with the
-slices' chains, while column 3 is reached after 0.99 ns at the earliest at FF
-(estimates). The window above then holds only once the top's enable is
-buffered as a tree within that 470 ps.
+Columns 1 to 3 capture the change a tester cycle after the launching edge of
+``scan_clk0`` (a multicycle of 2 for setup), and column 0 on the next edge.
+Column 0 leaves the two levels about 1.6 ns together. The slice takes 1.1 ns
+of it: its switch mode lets the change reach its pin up to 8.5 ns after its
+own mean arrival, and at least 100 ps after it for hold. The top's branch to
+the slices of column 0 then has about 0.5 ns.
 
-The slice's switch mode counts from its own mean clock arrival. The change
-reaches a slice of column 3 at least 100 ps after that column's mean
-arrival, and a slice of column 0 at most 8.0 ns after the previous one, so
-the slice keeps 2.0 ns for its chain, 300 ps of uncertainty and the setup.
-Its tree meets that with 471.5 ps to spare at SS and holds with 85.8 ps at
-FF.
+Repair alone buffers a net of thousands of loads as a chain of buffers, each
+driving a few loads and the next buffer, and both flows time nothing from
+``scan_en`` (the slice holds it by case analysis, the top's flow cuts it). On
+layout 16 the chain took 1.1 ns inside a slice and up to 4.7 ns across the
+top, and column 0 missed the window by 2.9 ns. Both flows therefore build the
+enable's tree themselves after global placement (``flow/scan/enable_tree.tcl``):
+the loads are split by location into groups of at most 16 in the slice and 12
+at the top, each with a buffer at its centre, and those buffers again into
+groups of 10 and 8, until the pin's input buffer drives the last level.
+Connections longer than 100 um in the slice and 80 um at the top get
+repeaters. Routed (layout 17, ``make scan-enable``), the slice's tree takes
+102.5 ps at FF to 381.2 ps at SS from its pin, the SRAM enables' gates
+included, and the enable reaches column 0 within 1,010.1 ps of the top's pin
+at SS, with 616.7 ps of setup to spare; column 3 holds with 415.9 ps at FF.
 
 Floorplan
 ---------
@@ -943,8 +940,8 @@ the cycle. Budgets count from the mean clock arrival at the registers.
      - 7.0 ns
      - 3.0 ns
    * - slice ``scan_en``, switch
-     - 0.1 to 8.0 ns
-     - 2.0 ns
+     - 0.1 to 8.5 ns
+     - 1.5 ns
    * - ``in_*`` inputs and ``in_tready``
      - 400 ps
      - 600 ps
@@ -954,9 +951,9 @@ the cycle. Budgets count from the mean clock arrival at the registers.
    * - ``apb_*`` and ``scan_*``, every mode, but ``scan_en`` in switch
      - 4.0 ns
      - 6.0 ns
-   * - ``scan_en`` in switch, from the ``scan_clk3`` edge at the pin
-     - 0.5 to 1.0 ns (Test above)
-     - 1.5 ns, until column 0's next edge
+   * - ``scan_en`` in switch, on ``scan_clk0``
+     - 7.5 to 8.0 ns (Test above)
+     - 2.0 ns, until column 0's next edge
    * - ``in_*`` and ``out_*``, shift and capture
      - 4.0 ns
      - 6.0 ns
