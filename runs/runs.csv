@@ -100,3 +100,4 @@ alkes_mms,cts-17t2,"cts-17t1 with the serial counter in the ingress fence: balan
 alkes_mms,cts-17,"layout 17 (make signoff at c34e00f, 12 threads, route-7's slice views): 25,258 cells; scan_en tree 7,166 loads, 598/75/10/2 buffers, 23 repeaters; 16 leaf copies; balancing 1,245 buffers, sinks 459.7 to 601.2 ps (skew 141.6 ps); setup after repair -0.8 ps, hold +15.0 ps",-0.8,,15.0,,,,2026-12-27
 alkes_mms,route-17,"global and detailed route of cts-17: no overflow; balancing on the global route 1,619 buffers, sinks 496.9 to 682.0 ps (skew 185.1 ps); setup -107.0 ps and hold -36.7 ps at the global route (decision unit's held registers, u_ingress.serial_wdata_q's enable); detailed route 0 violations",-107.0,,-36.7,0,0,,2026-12-27
 alkes_mms,eco-17,"timing ECO on route-17 with sign-off's extraction: before it setup -85.2 ps (52 endpoints), hold -43.5 ps; balancing 536 buffers to 549.9 to 693.7 ps; repair to -72.6 ps and +15.0 ps, 1,933 cells added, every signal net routed again, 0 router violations; routed -52.1 ps; post-route pass 95 cells to SLVT, -28.4 ps at u_egress_queue.u_out_gate ENA from out_ready; switch setup +678.0 ps",-28.4,,3.9,,0,,2026-12-27
+alkes_mms,eco-17 sign-off,"signoff run signoff/alkes_mms.toml --record --out build/signoff/alkes_mms_final (6 threads, after make signoff's own run failed on four stale pending rows and the setup miss): SIGNOFF OPEN, 25 pass; setup -25.9 ps at SS (out_ready to the egress output gate's enable), hold +3.9 ps at FF; drc M4.W.3 13,981 and lvs wells 3,472 on their tool: rows; clock slew 85.8 ps at TT on 18 pins; IR 1.85% at 579.0 mW; levels pass",-25.9,,3.9,,0,6463.1,2026-12-27

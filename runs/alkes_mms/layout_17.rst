@@ -199,3 +199,14 @@ gate (``make flat-timing`` on both netlists, func, SS)::
 arrival (``at_mean_arrival``), which the balancing raised with the block's
 latest branch to about 668 ps at SS, while the clock gate's own clock pin
 stands at 425 ps. Sign-off reads -25.9 ps on the same path.
+
+``make signoff``'s run of the top's sign-off (SIGNOFF FAIL, 22 checks passing)
+failed on the setup miss and on four pending rows of eco-16 with nothing left
+under them (switch-mode setup, crossings, one slew pin, switch-mode budgets),
+which were then removed. Run again on the same databases with the rows as they
+now stand (``signoff run signoff/alkes_mms.toml --record --out
+build/signoff/alkes_mms_final``, 6 threads, about an hour), it gave SIGNOFF OPEN:
+25 checks pass; drc (M4.W.3, 13,981 markers) and lvs (3,472 n-wells) are open
+on their ``tool:`` rows, slack on the setup miss (-25.9 ps at SS; hold +3.9 ps
+at FF) and clocks on the clock slew at TT (18 pins, 85.8 ps). IR 1.79% (VDD)
+and 1.85% (VSS) at 579.0 mW, levels pass on the slice's SIGNOFF PASS.

@@ -11,13 +11,13 @@ cycle.
 
 ![Routed slice](runs/alkes_slice/final.png)
 
-The picture shows the routed slice (route-6): the eight SRAMs on the west,
-north and east edges, the logic in the centre and the ports along the south
-edge.
+The picture shows the routed slice of release 1.1 (route-6), whose floorplan
+the present slice (route-7) keeps: the eight SRAMs on the west, north and east
+edges, the logic in the centre and the ports along the south edge.
 
 ![Routed top](runs/alkes_mms/final.png)
 
-The routed top (eco-16 of the present sources, `make top-picture-final`): the eight slices in two
+The routed top (eco-17 of the present sources, `make top-picture-final`): the eight slices in two
 rows, the spine between them with its cells (dark) and signal wires (grey on
 M2 to M4, green above), the clock muxes and trunk repeaters (red), and the M9
 straps of VDD (red) and VSS (blue) through the bump columns.
@@ -51,13 +51,18 @@ build/src, and every flow, bench and check reads that copy:
   the port accepts a first beat, and the serial travels with the beat. The
   bench's `+test=serial` runs both cases and fails on the sources without the
   mend.
-* The constraints time `scan_en` in a fourth mode, switch, at both levels,
-  and `make scan-enable` reports its arrival in each scan column
-  (*Alkes-MMS integration notes*, Scan).
+* The constraints time `scan_en` in a fourth mode, switch, at both levels:
+  it changes 7.5 to 8.0 ns after `scan_clk0`'s mean arrival, within 0.5 ns
+  after `scan_clk3`'s edge, and every column takes it in the same tester
+  cycle. Both flows build its buffer tree by location after placement
+  (flow/scan/enable_tree.tcl), and `make scan-enable` reports its arrival in
+  each scan column (*Alkes-MMS integration notes*, Scan).
 
-The slice's RTL is unchanged, and its layout is rebuilt from its unchanged
-flow. The top was laid out again from the patched sources (layout 16,
-runs/alkes_mms/layout_16.rst). The all-layer ECO that first carried the dedup
+The slice's RTL is unchanged. Both levels were laid out again (layout 17,
+runs/alkes_mms/layout_17.rst): the slice for its `scan_en` tree and port
+buffer, the top for the tree, the serial counter mend and its write data
+register. Layout 16 (runs/alkes_mms/layout_16.rst) was the first top of the
+patched sources. The all-layer ECO that first carried the dedup
 window on release 1.1's database (`make eco-src`, `eco-synth`, `eco-patch`,
 `eco-dedup` and signoff/alkes_mms_dedup.toml) is no longer part of the build
 or of CI. It stays in the tree as it ran at commit 957bdb4, on the databases
@@ -73,8 +78,8 @@ clean checkout of that commit into an empty build folder and ran to the
 hand-off without the checkout moving. Its top is route-14 (the same route as
 route-13) and its ECO eco-15. The commits up to 083438c change only
 documents, records and pending rows. runs/runs.csv lists every run, and
-runs/signoff.csv holds the figures that sign-off recorded. Layout 16, of the
-present sources, follows the table.
+runs/signoff.csv holds the figures that sign-off last recorded, those of
+layout 17, which follows the table.
 
 The slice gives SIGNOFF PASS. The top gives SIGNOFF OPEN: 27 checks pass, and
 drc and lvs are open on their two `tool:` rows alone, so the top is not signed
@@ -121,46 +126,55 @@ signoff/pending lists them.
 | Scan shift simulation | every chain | slice 8 of 8, block 73 of 73 | make scan-shift |
 | Four-state reset simulation | no control output unknown | pass | make fourstate |
 
-### Layout 16, the present sources
+### Layout 17, the present sources
 
-The top was laid out again from the patched sources, on 12 threads from an
-empty build folder (runs/alkes_mms/layout_16.rst): 25,330 cells of its own at
-synthesis, the tree cts-16c, route-16 with no overflow and no router
-violation, and the timing ECO eco-16 (1,691 cells added, no router violation,
-57 cells swapped to SLVT), built from the sources and flow of commit a5d9df7
-(the constraints' switch mode, added at 02cc55b, changes no flow step) and
-judged with the configuration of commit a1d6f5e. The slice was rebuilt from its unchanged flow and
-repeats route-6's figures; its sign-off with the switch mode fails only on its
-scan_en port, which has no input buffer (SIGNOFF FAIL, 26 checks pass; the row
-now stands in signoff/pending).
+Both levels were laid out again by `make signoff` at commit c34e00f, from a
+build folder whose top results had been removed, the slice on 6 threads and
+the top on 12 (runs/alkes_mms/layout_17.rst). The slice's first sign-off in
+that run failed hold by 4.1 ps at FF on one SRAM write data pin, so the
+slice's ECO gained a hold step (RVT swaps, commit ca4fa03), which was run by
+hand with the slice's sign-off while the top's ECO ran; the slice's timing
+views came out byte for byte the same. The top is route-17 and its timing
+ECO eco-17 (no router violation after the ECO).
 
-eco-16 has been judged by sign-off with drc, lvs, bench, coverage and mutants
-left out (`signoff run signoff/alkes_mms.toml --only ...`, which gives SIGNOFF
-PARTIAL and is no verdict), and by a separate run of lock, design, bench,
-mutants and coverage on the same sources (coverage 100% of lines and branches,
-mutants 93.3% and 100% in control, as in release 1.1):
+The slice (route-7 after its ECO) gives SIGNOFF PASS (27 checks). The top's
+sign-off gives SIGNOFF OPEN: 25 checks pass, and drc and lvs are open on
+their two `tool:` rows, slack on the setup miss below and clocks on the clock
+slew at TT, each a row of signoff/pending. That verdict comes from
+`signoff run signoff/alkes_mms.toml --record --out build/signoff/alkes_mms_final`,
+run again on the same databases once the pending rows that eco-17 had mended
+were removed; `make signoff`'s own run of it had failed on those rows alone
+(nothing left under them) and on the setup miss. The top is therefore not
+signed off. Figures of eco-17:
 
-| Figure | eco-16 | Source |
+| Figure | eco-17 | Source |
 |---|---|---|
-| Setup at SS, func | +7.7 ps (shift and capture +1,142 ps) | signoff slack |
-| Hold, every mode | met, +0.9 ps at FF in shift, capture and switch, +11.3 ps in func | signoff slack |
-| Static IR per rail, functional | 1.85% at 576.3 mW (limit 2.1%) | signoff ir |
-| Routing, antennas, equivalence, gate-level simulation, structure, power grid | pass | signoff |
-| Levels | fails, since the slice's report says FAIL (its scan_en port) | signoff levels |
-| Setup in the switch mode | -2.736 ns at SS, -1.150 ns at FF (scan_en's tree) | signoff slack |
-| Equivalence, gate-level simulation, structure, power grid, corners | pass | signoff |
-| Crossings | fails: u_ingress.serial_wdata_q loads held APB data without the write's qualifier | signoff crossings |
-| Slew | 1 pin 0.1 ps over 320 ps at SS | signoff electrical |
-| Clock slew at TT | 40 of 7,069 clock pins over 60 ps, worst 116.0 ps | signoff clocks |
-| Switch-mode budgets | scan_en's window counted from the ideal edge, not the mean | signoff sdc |
-| Flat timing, both netlists | func, shift and capture met at SS and FF (setup +6.3 ps, hold +0.9 ps); switch setup -2,941 ps at SS | make flat-timing (runs/alkes_mms/flat_timing_eco16.txt) |
-| Insertion from `clk`, skew across the block | 579.4 ps and 90.7 ps at SS, 424.6 ps and 94.1 ps at FF (limits 595 ps, 100 ps); slices 253.1 to 254.6 ps at SS | make clock-report (runs/alkes_mms/clock_report_eco16.txt) |
-| scan_en in the switch mode, by column | column 0 misses setup by 2,941 ps at SS (tree up to 4.76 ns); columns 1 to 3 meet | make scan-enable (runs/alkes_mms/scan_enable.txt) |
+| Slice: setup at SS, hold at FF | +10.4 ps, +1.0 ps (SIGNOFF PASS) | signoff slack |
+| Slice: switch mode, `scan_en` from its pin | 102.5 to 381.2 ps; setup +753.0 ps at SS, hold +130.7 ps at FF | make scan-enable FLAT_LEVEL=slice (runs/alkes_slice/scan_enable.txt) |
+| Setup at SS, func | -25.9 ps on one endpoint: `out_ready` to the egress queue's output clock gate enable | signoff slack, make flat-timing |
+| Setup and hold in shift, capture and switch | met; switch setup +654.9 ps at SS in flat timing | signoff slack, make flat-timing (runs/alkes_mms/flat_timing_eco17.txt) |
+| Hold, every mode | met: +3.9 ps at FF in sign-off, +1.0 ps in flat timing (the slice's SRAM pin) | signoff slack, make flat-timing |
+| `scan_en` by column | met in every column: column 0 at most 1,010.1 ps from the pin at SS (setup +616.7 ps), column 3 hold +415.9 ps at FF | make scan-enable (runs/alkes_mms/scan_enable.txt) |
+| Insertion from `clk`, skew across the block | 714.8 ps and 148.1 ps at SS, 502.6 ps and 117.9 ps at FF (limits 595 ps, 100 ps); slices 255.8 to 257.9 ps at SS | make clock-report (runs/alkes_mms/clock_report_eco17.txt) |
+| Clock slew at TT | 18 of 7,069 register clock pins over 60 ps, worst 85.8 ps | signoff clocks |
+| Crossings, slew, capacitance, switch-mode budgets | pass | signoff crossings, electrical, sdc |
+| Static IR per rail, functional | VDD 1.79%, VSS 1.85% at 579.0 mW (limit 2.1%) | signoff ir |
+| Static IR per rail, shift | top VDD 0.74%, VSS 0.77% at 238.5 mW; slice 0.068% at 29.0 mW | make shift-ir-top, make shift-ir-slice |
+| Bench, coverage, mutants, equivalence, gate-level simulation | pass: the twelve bench runs, coverage 100% of 1,185 lines and 477 branches, mutants 93.3% (28 of 30) and 100% in control (the two known equivalent survivors) | signoff |
+| DRC, LVS | open on their `tool:` rows alone: M4.W.3 (13,981 markers) and wells (3,472); make sram-pads and make well-taps pass | signoff drc, lvs |
+| SLVT share, partition shape, well taps, SRAM pads, four-state | pass | make slvt-share, partition-shape, well-taps, sram-pads, fourstate |
 | Scan chains, shift simulation | top chains at most 786 flops; 73 of 73 chains shifted | make chains, make scan-shift |
 
-Each failure stands in signoff/pending with its cause. drc, lvs, shift IR and the hand-off had not been run on
-eco-16, or had not finished, when these figures were written, so eco-16 is
-neither signed off nor handed off.
+eco-17 meets the switch mode's window, which layout 16 missed by 2.9 ns, and
+its crossings pass. It misses what layout 16 met: the top's clock tree came
+out with late branches (cts-17 balanced to 459.7 to 601.2 ps, against 456.3
+to 536.3 ps on cts-16c), the ECO's balancing raised the block's insertion to
+the latest of them, and with it the mean arrival from which the port budgets
+count, so one clock gating check from `out_ready` misses setup. signoff/pending
+holds each miss with its cause. `make signoff` then wrote the hand-off views of
+both levels from route-7 (after its ECO) and eco-17 under build/handoff, and
+`make handoff-check` holds them to those databases; since eco-17 is not signed
+off, that hand-off is not one for chip integration.
 
 ## RTL freeze
 
@@ -178,8 +192,10 @@ ahead of the merge, so the result still comes 8 cycles after issue
 doc/design_review.rst). rtl/ has been locked since release 1.1, and later
 changes come as patches in eco/, each with its reason in its commit: the serial
 counter mend (eco/serial_counter) from failing cases against the interface's
-serial rule, and its advance one cycle after the port from the tree's timing
-report (cts-16a and cts-16b, runs/alkes_mms/layout_16.rst).
+serial rule, its advance one cycle after the port from the tree's timing
+report (cts-16a and cts-16b, runs/alkes_mms/layout_16.rst), and its write
+data register loaded only with the write strobes from sign-off's crossings
+check on eco-16.
 
 ## What is closed and what is open
 
@@ -188,33 +204,31 @@ Closed: the specification (doc/interface.rst), the plan with its derived sizes
 the RTL of both levels with the patches in eco/, the self-checking bench with
 its twelve runs (the serial and window cases among them), mutants and coverage
 (all in CI), the four-state reset simulation, and constraints for func, shift,
-capture and switch at both levels. Release 1.1 stands as doc/release.rst
-gives it: the slice signed off, and the top (eco-15) open on its two `tool:`
-rows alone, with every own check passing.
+capture and switch at both levels, with `scan_en`'s window met at both
+levels on layout 17. Release 1.1 stands as doc/release.rst gives it: the slice
+signed off, and the top (eco-15) open on its two `tool:` rows alone, with
+every own check passing.
 
 Open (signoff/pending holds each with its figure):
 
-* Layout 16 of the present sources is not signed off. Its top (eco-16) meets
-  setup and hold in func, shift and capture, and fails the switch mode's
-  setup, its crossings, one slew pin and the clock slew at TT (above). Its
-  drc, lvs, flat timing, clock report, IR checks and hand-off have not been
-  judged yet, and no hand-off exists from it.
-* `scan_en`'s tree is a chain of slew repair buffers at both levels, because
-  both flows held or cut the pin, so the switch mode's window is missed at the
-  top by 2.7 ns at SS, and the slice's scan_en port has no input buffer. A
-  buffered tree comes with the next layout of each level.
-* The serial write data register of the mend loads without the write's
-  qualifier (crossings); the RTL change that mends it needs the top's next
-  layout.
+* Layout 17 of the present sources: the slice is signed off, the top is not.
+  eco-17 misses func setup at SS by 25.9 ps on one clock gating check from
+  `out_ready`, the block's clock insertion (714.8 ps at SS against 595 ps)
+  and skew (148.1 ps at SS, 117.9 ps at FF, against 100 ps), and 18 register
+  clock pins read over 60 ps of clock slew at TT (85.8 ps). All four come
+  from the top's clock tree, whose branches cts-17 left up to 648 ps late
+  before balancing; the cause of that spread was not found. A new top layout
+  with a tree within the insertion limit is the next step.
 * DRC marks M4.W.3 faults on the lone M4 pads of the slice's SRAM supply vias,
-  and LVS 3,464 n-wells without a tap, all at one x inside `u_slice_6`. Both
-  stand as `tool:` rows, unchanged with signoff 1.6d on eco-15 (14,211 and
-  3,464). In the first, the top's run does not take the empty SRAM cells as
-  their LEF pins, as the slice's run does. In the second, that slice's wells,
-  taps and M1 in the top's GDS equal those of the other slices. The project's
-  own checks stand in: `make sram-pads` finds every M4 pad over the SRAMs on a
-  supply pin of its own net, and `make well-taps` finds a tap in every n-well of
-  the top's GDS (both on eco-15).
+  and LVS n-wells without a tap, all at one x inside `u_slice_6`. Both stand
+  as `tool:` rows, tried again with signoff 1.6d on eco-17 and unchanged
+  (13,981 and 3,472; 14,211 and 3,464 on eco-15). In the first, the top's run
+  does not take the empty SRAM cells as their LEF pins, as the slice's run
+  does. In the second, that slice's wells, taps and M1 in the top's GDS equal
+  those of the other slices. The project's own checks stand in: `make
+  sram-pads` finds every M4 pad over the SRAMs on a supply pin of its own net,
+  and `make well-taps` finds a tap in every n-well of the top's GDS (both on
+  eco-17).
 * The ECO still routes every signal net again from its global route
   (`ECO_FULL_ROUTE`).
 * Sign-off's drc checks a sample of 10 um windows of each die. Its own draw
@@ -270,9 +284,10 @@ definitions and both IR reports, with a MANIFEST of each file's database, stage
 and checksum, held to its database by `make handoff-check`. It took 2 h 50 min
 at a302bf1, 3 h 17 min at b1f48d0 and 3 h 13 min at 6c18eb4 on this machine,
 and runs outside CI; its steps' logs and results
-are in build/signoff_all. It has not yet run end to end on the present sources:
-layout 16 was built and judged by its steps run one by one
-(runs/alkes_mms/layout_16.rst). `make signoff SIGNOFF_FROM=top` starts at the top's
+are in build/signoff_all. On the present sources it ran at c34e00f (layout 17,
+runs/alkes_mms/layout_17.rst), with the slice's hold step and sign-off run
+again by hand during the top's ECO, and the top's sign-off run again once the
+pending rows that it had mended were removed. `make signoff SIGNOFF_FROM=top` starts at the top's
 build, on the slice already in the build folder, and stops at once if the
 slice's sign-off report (build/signoff/alkes_slice/report.json) is missing:
 the top's sign-off counts each slice copy with the power of that report, and
