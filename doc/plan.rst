@@ -809,8 +809,14 @@ the trunk's node repeaters, which drive both branches of a node, are BUFx24.
 
 The slices are the deepest branch. After the tree is built, the tree builder's
 delay buffers above the slices are taken out, and the top's branches are
-balanced at SS into a window of 80 ps that ends at the slices' latest register
-(flow/alkes_mms/clock_balance.tcl). The global router lays part of the clock
+balanced at SS into a window of 40 ps that ends at the slices' latest register
+(flow/alkes_mms/clock_balance.tcl). Most of the top's registers hang below clock
+gates, whose branches end late in the window, so a narrow window keeps the
+ungated registers near the mean arrival from which the port budgets count.
+Before that, the clock net repair's repeaters that drive registers alone are
+taken out and their registers hung on the leaf net that fed them, where the
+leaf placement, the rehang to a nearer leaf and the split of a spread leaf
+(flow/alkes_mms/cts_post.tcl) bring each register near a leaf buffer. The global router lays part of the clock
 on M4, below the M5 and M6 that the tree's estimate reads, so the tree is
 balanced a second time into the same window on the global route's own wires,
 and routed globally again (flow/alkes_mms/grt_balance.tcl). The balancing uses

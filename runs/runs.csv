@@ -101,3 +101,6 @@ alkes_mms,cts-17,"layout 17 (make signoff at c34e00f, 12 threads, route-7's slic
 alkes_mms,route-17,"global and detailed route of cts-17: no overflow; balancing on the global route 1,619 buffers, sinks 496.9 to 682.0 ps (skew 185.1 ps); setup -107.0 ps and hold -36.7 ps at the global route (decision unit's held registers, u_ingress.serial_wdata_q's enable); detailed route 0 violations",-107.0,,-36.7,0,0,,2026-12-27
 alkes_mms,eco-17,"timing ECO on route-17 with sign-off's extraction: before it setup -85.2 ps (52 endpoints), hold -43.5 ps; balancing 536 buffers to 549.9 to 693.7 ps; repair to -72.6 ps and +15.0 ps, 1,933 cells added, every signal net routed again, 0 router violations; routed -52.1 ps; post-route pass 95 cells to SLVT, -28.4 ps at u_egress_queue.u_out_gate ENA from out_ready; switch setup +678.0 ps",-28.4,,3.9,,0,,2026-12-27
 alkes_mms,eco-17 sign-off,"signoff run signoff/alkes_mms.toml --record --out build/signoff/alkes_mms_final (6 threads, after make signoff's own run failed on four stale pending rows and the setup miss): SIGNOFF OPEN, 25 pass; setup -25.9 ps at SS (out_ready to the egress output gate's enable), hold +3.9 ps at FF; drc M4.W.3 13,981 and lvs wells 3,472 on their tool: rows; clock slew 85.8 ps at TT on 18 pins; IR 1.85% at 579.0 mW; levels pass",-25.9,,3.9,,0,6463.1,2026-12-27
+alkes_mms,cts-18t1,"tree step on layout 17's placement (3_place of make signoff at c34e00f, 12 threads) with the clock net repair's 4 leaf repeaters taken out (their 17 registers hung on the leaf nets that fed them), window 80 ps: 11 balancing buffers, sinks 456.2 to 539.7 ps (skew 83.5 ps, the slices' own spread), slices' pins 307.2 ps; setup after repair -23.6 ps at u_egress_queue.count[2] (out_ready, capture clocked about 130 ps before the mean arrival), hold +15.0 ps",-23.6,,15.0,,,,2026-12-27
+alkes_mms,cts-18t3,"cts-18t1 with a balancing window of 60 ps: 94 buffers; setup after repair -5.5 ps at u_egress_queue.u_out_gate.u_icg/ENA, hold +15.0 ps",-5.5,,15.0,,,,2026-12-27
+alkes_mms,cts-18t2,"cts-18t1 with a balancing window of 40 ps: 323 buffers, sinks 456.2 to 539.7 ps; setup after repair 0.0 ps, hold +15.0 ps",0.0,,15.0,,,,2026-12-27

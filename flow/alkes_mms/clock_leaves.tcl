@@ -233,3 +233,78 @@ proc rehang_far_sinks {reach max_fanout kinds} {
   }
   return $moved
 }
+
+# Take out the clock net repair's repeaters (wire*, max_length*) that drive registers
+# alone and hang their registers on the net that feeds the repeater, whose driver must
+# be a buffer. The tree builder puts such a repeater on a leaf net that reaches a
+# distant register; place_clock_leaves then brought the repeater to that register and
+# left the leaf net stretched to it. On cts-17, clknet_leaf_42_core_clk_regs ran 204 um
+# to wire25864, whose branch came 91 ps after the window at SS, and
+# clknet_4_13__leaf_u_decision.held_clk 175 um to wire25874, on whose leaf 18 clock pins
+# read 85.8 ps of clock slew at TT once routed (eco-17). Back on the leaf net, the
+# registers are brought near a leaf buffer by the steps that follow: the leaf is placed
+# at its registers, far ones are hung on a nearer leaf, and a leaf still spread is split.
+# Returns the number of repeaters taken out.
+proc dissolve_leaf_repeaters {} {
+  set block [ord::get_db_block]
+  set removed 0
+  while {1} {
+    set candidates {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {([string match wire* $name] || [string match max_length* $name]) &&
+          [string match BUF* [[$inst getMaster] getName]]} {
+        lappend candidates $inst
+      }
+    }
+    set round 0
+    foreach inst $candidates {
+      set in_net [[$inst findITerm A] getNet]
+      set out_net [[$inst findITerm Y] getNet]
+      if {$in_net eq "NULL" || $out_net eq "NULL" || [$out_net getSigType] ne "CLOCK"} {
+        continue
+      }
+      set sinks {}
+      set registers 0
+      set others 0
+      foreach iterm [$out_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+          lappend sinks $iterm
+          incr registers
+        } elseif {[string match clkload* [[$iterm getInst] getName]]} {
+          lappend sinks $iterm
+        } else {
+          incr others
+        }
+      }
+      set feeder ""
+      foreach iterm [$in_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set feeder [$iterm getInst]
+        }
+      }
+      if {$others > 0 || $registers == 0 || $feeder eq "" ||
+          ![string match BUF* [[$feeder getMaster] getName]]} {
+        continue
+      }
+      foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $in_net
+      }
+      puts [format "clock tree: repeater %s taken out, its %d registers hung on %s" \
+        [$inst getName] $registers [$in_net getName]]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $out_net
+      incr round
+    }
+    if {$round == 0} {
+      break
+    }
+    incr removed $round
+  }
+  return $removed
+}

@@ -127,10 +127,16 @@ export CTS_REHANG_KINDS  ?= registers
 # A register leaf spread wider than this (um, width plus height) after the rehang is
 # split into parts with copies of its buffer (flow/alkes_mms/cts_post.tcl)
 export CTS_LEAF_SPAN     ?= 90
-# After the tree, the top's branches are balanced at SS into a window of the plan's
-# 80 ps of block skew that ends at the slices' latest register (flow/alkes_mms/clock_balance.tcl)
+# After the tree, the top's branches are balanced at SS into a window of 40 ps that ends
+# at the slices' latest register (flow/alkes_mms/clock_balance.tcl). Most of the top's
+# registers hang below clock gates, whose branches end late in the window, so the mean
+# arrival from which the port budgets count lies near its end. With a window of 80 ps the
+# ungated registers stayed at its early end: on layout 17's placement (cts-18t1) the
+# egress queue's registers, which take out_ready, were clocked about 130 ps before that
+# mean, and the tree's repair ended at -23.6 ps on them; with 60 ps (cts-18t3) at -5.5 ps,
+# with 40 ps (cts-18t2, 323 buffers) at 0.0 ps.
 export CTS_BALANCE_END   ?= slices
-export CTS_BALANCE_SKEW  ?= 80
+export CTS_BALANCE_SKEW  ?= 40
 # and balanced again on the global route's wires, which lay part of the clock on M4
 # (flow/alkes_mms/grt_balance.tcl)
 export GRT_CLOCK_BALANCE ?= 1

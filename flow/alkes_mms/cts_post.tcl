@@ -55,6 +55,11 @@ puts "clock tree: $branch_count registers on branch nets given a buffer"
 # cts-11c). The timing ECO can split leaf nets that stay too slow (ECO_CLOCK_SPLIT),
 # which is off since eco-11, where its copies delayed a clock gate's branch.
 source [file join [file dirname [info script]] clock_leaves.tcl]
+# First take out the clock net repair's repeaters that drive registers alone, which the
+# leaf placement below would otherwise bring to their registers at the end of a
+# stretched leaf net (dissolve_leaf_repeaters in flow/alkes_mms/clock_leaves.tcl).
+set repeater_count [dissolve_leaf_repeaters]
+puts "clock tree: $repeater_count clock net repeaters that drove registers alone taken out"
 set leaf_count [place_clock_leaves $::env(CTS_LEAF_REACH)]
 puts "clock tree: $leaf_count leaf buffers brought to their registers"
 
