@@ -20,8 +20,10 @@ ECO_HOLD_MARGIN ?= 15
 ECO_CLOCK_BALANCE ?= 1
 ECO_CLOCK_GUARD ?= 8
 # The end of the balancing window: an insertion in ps (less the guard), or "latest", the
-# latest sink as routed, so that only early sinks are delayed (flow/alkes_mms/eco.tcl)
-ECO_CLOCK_BALANCE_END ?= latest
+# latest sink as routed, so that only early sinks are delayed (flow/alkes_mms/eco.tcl).
+# 587 ps is the block's insertion limit of 595 ps less 8 ps for the ECO's own routing;
+# "latest" left eco-18's first run at 629.8 ps on route-18
+ECO_CLOCK_BALANCE_END ?= 587
 # The largest span (width plus height, um) of the registers left on one leaf buffer when
 # the ECO splits a leaf net for its clock slew; 0 splits each net once, in halves, as on
 # eco-3, which is the only setting routed so far

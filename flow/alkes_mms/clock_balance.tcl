@@ -189,6 +189,90 @@ proc clock_balance::cone_late {pin tree_max} {
   return [tcl::mathfunc::max {*}$values]
 }
 
+# Take a load pin off the buffer that drives it: the buffer is taken out where the pin is
+# its only load (returns 1), else the pin moves to the buffer's input net (returns 0)
+proc clock_balance::skip_driver {pin cell} {
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  set loads [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"]
+  if {[llength $loads] == 1} {
+    bypass $cell
+    return 1
+  }
+  set lower_net [get_nets -of_objects $driver]
+  set upper_net [get_nets -of_objects [pin_of $cell A]]
+  set iterm [sta::sta_to_db_pin $pin]
+  set upper [[[sta::sta_to_db_inst $cell] findITerm A] getNet]
+  $iterm disconnect
+  $iterm connect $upper
+  est::estimate_parasitic_net $lower_net
+  est::estimate_parasitic_net $upper_net
+  return 0
+}
+
+# True when a cell name matches one of the patterns
+proc clock_balance::removable_name {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Move the clock input of the nearest clock gate above a late item to the input net of
+# the buffer that drives it, or take that buffer out where it drives the gate alone, if
+# the latest sink below the gate stays above the window's early end. Returns 1 when a
+# gate was moved.
+proc clock_balance::skip_gate_input {item low tree_max name latest} {
+  lassign $item kind object
+  if {$kind ne "leaf"} {
+    return 0
+  }
+  set cell $object
+  set gate ""
+  while {$cell ne ""} {
+    set pin [input_of $cell]
+    if {$pin eq ""} {
+      return 0
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {$driver eq ""} {
+      return 0
+    }
+    set above [get_cells -of_objects $driver]
+    if {[string match ICG* [get_property $above ref_name]]} {
+      set gate $above
+      break
+    }
+    set cell $above
+  }
+  if {$gate eq ""} {
+    return 0
+  }
+  set clock_pin [pin_of $gate CLK]
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]
+  if {$driver eq ""} {
+    return 0
+  }
+  set buffer [get_cells -of_objects $driver]
+  if {![is_repeater [get_property $buffer ref_name]]} {
+    return 0
+  }
+  set step [expr {[arrival $driver] - [arrival [pin_of $buffer A]]}]
+  if {[cone_late [pin_of $gate GCLK] $tree_max] - $step < $low} {
+    return 0
+  }
+  set buffer_name [get_full_name $buffer]
+  if {[skip_driver $clock_pin $buffer]} {
+    puts [format "clock balance: %s taken out (%.1f ps) above clock gate %s for %s at %.1f ps" \
+      $buffer_name $step [get_full_name $gate] $name $latest]
+  } else {
+    puts [format "clock balance: clock gate %s moves above %s (%.1f ps) for %s at %.1f ps" \
+      [get_full_name $gate] $buffer_name $step $name $latest]
+  }
+  return 1
+}
+
 # Time with nominal delays, as the block's clock is judged
 proc clock_balance::nominal {} {
   set_timing_derate -early 1.0 -cell_delay
@@ -203,7 +287,14 @@ proc clock_balance::nominal {} {
 # round of them. With
 # skip_buffers 0 a late sink is never moved above the buffer that drives it. The timer's
 # derates are set to 1 and stay so. Returns the numbers of buffers added and taken out.
-proc clock_balance::run {high skew refresh {skip_buffers 1}} {
+#
+# removable lists the name patterns of the delay buffers that step 1 may take out: the
+# tree builder's (delaybuf_*), and for the timing ECO also this step's own from the
+# tree and the global route (clock_balance_*), which the routed wires can leave late.
+# With skip_gates 1, a late sink below a clock gate that has no such buffer above it
+# moves the gate's clock input above the buffer that drives it, which brings the whole
+# gated branch earlier; the gate's tree itself is left as it is.
+proc clock_balance::run {high skew refresh {skip_buffers 1} {removable {delaybuf_*}} {skip_gates 0}} {
   variable count
   lassign [slice_clock_tree $::env(SLICE_VIEWS)/alkes_slice_slow.lib] tree_min tree_max
 
@@ -274,7 +365,7 @@ proc clock_balance::run {high skew refresh {skip_buffers 1}} {
         break
       }
       set cell [get_cells -of_objects $driver]
-      if {[string match delaybuf_* [get_full_name $cell]]} {
+      if {[removable_name [get_full_name $cell] $removable]} {
         set step [expr {[arrival $driver] - [arrival [pin_of $cell A]]}]
         if {[cone_late $driver $tree_max] - $step >= $low} {
           set found $cell
@@ -299,24 +390,20 @@ proc clock_balance::run {high skew refresh {skip_buffers 1}} {
       set step [expr {[arrival $driver] - [arrival [pin_of $cell A]]}]
       if {[cone_late [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"] $tree_max] \
             - $step >= $low || $kind eq "slice"} {
-        set loads [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"]
-        if {[llength $loads] == 1} {
+        if {[skip_driver $pin $cell]} {
           puts [format "clock balance: %s taken out (%.1f ps) for %s at %.1f ps" [get_full_name $cell] $step $name $latest]
-          bypass $cell
         } else {
-          set lower_net [get_nets -of_objects $driver]
-          set upper_net [get_nets -of_objects [pin_of $cell A]]
-          set iterm [sta::sta_to_db_pin $pin]
-          set upper [[[sta::sta_to_db_inst $cell] findITerm A] getNet]
-          $iterm disconnect
-          $iterm connect $upper
-          est::estimate_parasitic_net $lower_net
-          est::estimate_parasitic_net $upper_net
           puts [format "clock balance: %s moves above %s (%.1f ps) at %.1f ps" $name [get_full_name $cell] $step $latest]
         }
         incr removed
         continue
       }
+    }
+    # Otherwise, with skip_gates, the nearest clock gate above the sink takes its clock
+    # from above the buffer that drives it
+    if {$skip_gates && [skip_gate_input $late_item $low $tree_max $name $latest]} {
+      incr removed
+      continue
     }
     puts [format "clock balance: %s at %.1f ps has no buffer above it to take out or skip" $name $latest]
     lappend stuck $name

@@ -324,7 +324,14 @@ puts "eco: $split_count clock leaf nets split, $copy_count copies of their buffe
 # clock-report): 1,072 sinks lay below 500 ps (slices 6 and 7, 0 and 1, the ingress,
 # distributor and lookup units and column banks 0 and 1), 97 above 580 ps (the
 # decision unit's held registers and the lookup unit's request registers, on gated
-# branches).
+# branches). On route-18 (sign-off's extraction) the sinks read 462.9 to 629.8 ps: the
+# latest were leaves of the ungated registers that the tree's and the global route's
+# balancing had delayed by two to four buffers, and whose trunk the detailed router
+# laid partly on M2 to M4 (clknet_0_core_clk_regs: 53 ps of wire at SS), and the
+# lookup unit's request branch, whose gate takes its clock through five buffers and
+# about 330 um of wire from a core root 50 um away. The balancing therefore may take
+# out its own earlier buffers as well as the tree builder's, and move a late branch's
+# clock gate above the buffer that drives it; the window ends at ECO_CLOCK_BALANCE_END.
 if {[env_var_equals ECO_CLOCK_BALANCE 1]} {
   source [file join [file dirname [info script]] clock_balance.tcl]
   read_mode func $signoff_spef
@@ -333,7 +340,7 @@ if {[env_var_equals ECO_CLOCK_BALANCE 1]} {
     set balance_end [expr {$balance_end - $::env(ECO_CLOCK_GUARD)}]
   }
   clock_balance::run $balance_end [expr {100.0 - $::env(ECO_CLOCK_GUARD)}] \
-    [list read_mode func $signoff_spef] 0
+    [list read_mode func $signoff_spef] 0 {delaybuf_* clock_balance_*} 1
 }
 global_connect
 
