@@ -104,3 +104,7 @@ alkes_mms,eco-17 sign-off,"signoff run signoff/alkes_mms.toml --record --out bui
 alkes_mms,cts-18t1,"tree step on layout 17's placement (3_place of make signoff at c34e00f, 12 threads) with the clock net repair's 4 leaf repeaters taken out (their 17 registers hung on the leaf nets that fed them), window 80 ps: 11 balancing buffers, sinks 456.2 to 539.7 ps (skew 83.5 ps, the slices' own spread), slices' pins 307.2 ps; setup after repair -23.6 ps at u_egress_queue.count[2] (out_ready, capture clocked about 130 ps before the mean arrival), hold +15.0 ps",-23.6,,15.0,,,,2026-12-27
 alkes_mms,cts-18t3,"cts-18t1 with a balancing window of 60 ps: 94 buffers; setup after repair -5.5 ps at u_egress_queue.u_out_gate.u_icg/ENA, hold +15.0 ps",-5.5,,15.0,,,,2026-12-27
 alkes_mms,cts-18t2,"cts-18t1 with a balancing window of 40 ps: 323 buffers, sinks 456.2 to 539.7 ps; setup after repair 0.0 ps, hold +15.0 ps",0.0,,15.0,,,,2026-12-27
+alkes_mms,cts-18,"layout 18 (SIGNOFF_FROM=top make signoff at bd369b9, 12 threads, route-7's slice views; synthesis to placement the same as layout 17, 3_place.odb of the same SHA-1): 4 clock net repeaters taken out, 21 leaf copies, balancing 323 buffers into 40 ps, sinks 456.2 to 539.7 ps; setup after repair 0.0 ps, hold +15.0 ps (the same database as cts-18t2)",0.0,,15.0,,,,2026-12-27
+alkes_mms,route-18,"global and detailed route of cts-18: no overflow; balancing on the global route 458 buffers, sinks 485.3 to 575.9 ps; setup -77.8 ps and hold -77.0 ps at the global route; detailed route 0 violations; sign-off's extraction: func setup -55.5 ps at SS (44 endpoints), hold -57.0 ps at FF (279 endpoints)",-77.8,,-77.0,0,0,,2026-12-27
+alkes_mms,eco-18a,"timing ECO on route-18 with the balancing window ending at the latest sink (as eco-17): sinks 462.9 to 629.8 ps at SS, 270 buffers added; stopped in its detailed route, since the block's insertion would stay at about 630 ps",,,,,,,2026-12-27
+alkes_mms,eco-18r1,"timing ECO on route-18 (make top-eco at 68ab2c4's sources, 12 threads): balancing window ending at 587 ps less the guard, 32 delay buffers taken out, one clock gate moved above its repeater, 3 buffers added, sinks 480.7 to 577.2 ps; 1,096 cells added, every signal net routed again, 0 router violations; routed func setup -28.0 ps, post-route pass 83 cells to SLVT, setup +7.6 ps at SS; hold -19.4 ps at FF on 13 scan inputs of u_lookup.u_desc_queue_6 (func and capture; sign-off's extraction the same)",7.6,,-19.4,,0,,2026-12-27

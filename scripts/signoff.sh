@@ -61,7 +61,15 @@ fi
 step top_layout make top-final &&
   step top_parasitics signoff run signoff/alkes_mms.toml -D top_stage=base --only parasitics \
     --out build/signoff/alkes_mms_base &&
-  step top_eco make top-eco ECO_SPEF_DIR="$PWD/build/signoff/alkes_mms_base/parasitics" ||
+  step top_eco make top-eco ECO_SPEF_DIR="$PWD/build/signoff/alkes_mms_base/parasitics" &&
+  # A second round of the ECO on sign-off's extraction of the first round's routed top.
+  # The first round repairs on the routed clock wires but on estimated data wires, and
+  # on eco-18's first round a clock stage above a lookup queue's gate read 70 ps at FF
+  # on sign-off's extraction, which left 13 scan inputs 0.9 to 19.4 ps short of hold.
+  step top_parasitics_eco1 signoff run signoff/alkes_mms.toml --only parasitics \
+    --out build/signoff/alkes_mms_eco1 &&
+  step top_eco2 make top-eco ECO_INPUT_DB="$PWD/build/flow/alkes_mms/results/asap7/alkes_mms/eco/6_final.odb" \
+    ECO_SPEF_DIR="$PWD/build/signoff/alkes_mms_eco1/parasitics" ||
   { echo "signoff: the top did not build"; finish; exit 1; }
 
 # The top's sign-off counts each slice copy with the power of the slice's own sign-off
