@@ -24,12 +24,13 @@ was eco-8, as the release notes give.
 The present sources are release 1.1 with two changes that are not released:
 the ``DEDUP_WINDOW`` register and the serial counter mend (*Alkes-MMS
 interface*, Registers), and a buffer tree for ``scan_en`` at both levels
-(Scan, below). Both levels are laid out again as layout 17, with the same
-outline, pins and floorplans: the slice as route-7, signed off, and the top
-as eco-17, which is not signed off (it misses setup by 25.9 ps at one clock
-gate's enable, and the block's clock insertion and skew). Every figure below
-that names eco-15 is therefore release 1.1's, and the switch mode (Scan,
-below) is the only part of these notes measured on layout 17.
+(Scan, below). Both levels are laid out again with the same outline, pins
+and floorplans: the slice as route-7 (layout 17), signed off, and the top as
+eco-18 (layout 18), which meets the block's timing, clock and IR limits and,
+as release 1.1's top does, is open on sign-off's two ``tool:`` rows (drc and
+lvs) alone. Every figure below that names eco-15 is therefore release 1.1's,
+and the switch mode (Scan, below) is the only part of these notes measured
+on eco-18.
 
 Outline and pins
 ----------------
@@ -336,7 +337,7 @@ paths from ``scan_en``. The delays include the input's driver. Both levels
 give ``scan_en`` a buffer tree, built by location after placement, whose root
 is the pin's input buffer.
 
-On eco-17 the enable meets the window in every column at SS and FF
+On eco-18 the enable meets the window in every column at SS and FF
 (runs/alkes_mms/scan_enable.txt). Inside a slice, it takes 102.5 ps to the
 nearest scan flop at FF and 381.2 ps to the farthest SRAM enable at SS, from
 the slice's pin (``make scan-enable FLAT_LEVEL=slice`` on the slice's routed
@@ -353,29 +354,29 @@ pin:
      - Setup slack at SS (ps)
      - Run
    * - 0 (slices 0 and 1, the top)
-     - 160.1
-     - 1,010.1
-     - 7,524.3
-     - 616.7
-     - eco-17
+     - 161.1
+     - 1,074.1
+     - 7,563.1
+     - 538.6
+     - eco-18
    * - 1 (slices 2 and 3)
-     - 318.7
-     - 818.1
-     - 5,365.8
-     - 3,017.2
-     - eco-17
+     - 321.9
+     - 818.6
+     - 5,393.7
+     - 3,000.1
+     - eco-18
    * - 2 (slices 4 and 5)
-     - 262.6
-     - 697.1
-     - 2,811.7
-     - 5,647.4
-     - eco-17
+     - 265.4
+     - 701.0
+     - 2,854.8
+     - 5,596.0
+     - eco-18
    * - 3 (slices 6 and 7)
-     - 392.8
-     - 903.5
-     - 415.9
-     - 7,967.4
-     - eco-17
+     - 392.9
+     - 907.6
+     - 455.4
+     - 7,917.8
+     - eco-18
 
 Power
 -----

@@ -108,3 +108,5 @@ alkes_mms,cts-18,"layout 18 (SIGNOFF_FROM=top make signoff at bd369b9, 12 thread
 alkes_mms,route-18,"global and detailed route of cts-18: no overflow; balancing on the global route 458 buffers, sinks 485.3 to 575.9 ps; setup -77.8 ps and hold -77.0 ps at the global route; detailed route 0 violations; sign-off's extraction: func setup -55.5 ps at SS (44 endpoints), hold -57.0 ps at FF (279 endpoints)",-77.8,,-77.0,0,0,,2026-12-27
 alkes_mms,eco-18a,"timing ECO on route-18 with the balancing window ending at the latest sink (as eco-17): sinks 462.9 to 629.8 ps at SS, 270 buffers added; stopped in its detailed route, since the block's insertion would stay at about 630 ps",,,,,,,2026-12-27
 alkes_mms,eco-18r1,"timing ECO on route-18 (make top-eco at 68ab2c4's sources, 12 threads): balancing window ending at 587 ps less the guard, 32 delay buffers taken out, one clock gate moved above its repeater, 3 buffers added, sinks 480.7 to 577.2 ps; 1,096 cells added, every signal net routed again, 0 router violations; routed func setup -28.0 ps, post-route pass 83 cells to SLVT, setup +7.6 ps at SS; hold -19.4 ps at FF on 13 scan inputs of u_lookup.u_desc_queue_6 (func and capture; sign-off's extraction the same)",7.6,,-19.4,,0,,2026-12-27
+alkes_mms,eco-18,"second ECO round on eco-18r1 with sign-off's extraction of it (make top-eco with ECO_INPUT_DB, as make signoff runs it at e718fbe): balancing 28 buffers added, 1 taken out, sinks 485.2 to 576.4 ps; 246 cells added, every signal net routed again, 0 router violations; routed func setup +11.6 ps at SS, hold +8.7 ps at FF (func, capture), +14.8 ps (shift); the post-route pass had nothing to swap",11.6,,8.7,,0,,2026-12-27
+alkes_mms,eco-18 sign-off,"signoff run signoff/alkes_mms.toml -j 8 --record on eco-18 (SIGNOFF OPEN, 27 pass): setup +11.6 ps at SS, hold +8.7 ps at FF, every mode; clock slew at TT at most 58.4 ps; IR 1.79% and 1.85% at 576.5 mW; drc M4.W.3 13,734 and lvs wells 3,472 on their tool: rows; clock report 578.4 ps and 80.6 ps at SS, 408.1 ps and 68.0 ps at FF; flat timing met in every mode (+11.6 ps, hold +1.0 ps); scan_en met in every column; hand-off written",11.6,,8.7,,0,6200.8,2026-12-27

@@ -10,8 +10,8 @@ the constraints, the slice (route-7 after its ECO, signed off) and the slice
 views are those of layout 17. The top was built again from its synthesis by
 ``SIGNOFF_FROM=top make signoff`` at commit bd369b9 (12 threads), into a top
 build folder whose results had been moved away; synthesis, floorplan and
-placement repeated layout 17's to the database's checksum at the tree step's
-input (3_place of cts-17 and cts-18 are the same netlist and placement).
+placement repeated layout 17's byte for byte (3_place.odb of both has the same
+SHA-1). The runs are numbered 18 (cts-18, route-18, eco-18).
 
 Cause of cts-17's late branches
 -------------------------------
@@ -114,8 +114,63 @@ The ECO's balancing now ends its window at 587 ps (the limit less 8 ps for
 the ECO's own routing, less its guard of 8 ps: 579 ps), may take out its own
 earlier buffers (``clock_balance_*``) as well as the tree builder's, and moves a
 late branch's clock gate above the buffer that drives it where no delay
-buffer is left (flow/alkes_mms/clock_balance.tcl, flow/eco.mk). Run again on
-route-18 (eco-18, ``make top-eco`` at commit 68ab2c4's sources): 32 delay buffers
-taken out, the request gate moved above ``wire25871`` (20.1 ps), 3 buffers
-added; sinks 480.7 to 577.2 ps at SS (skew 96.4 ps), slices' pins 331.7 to
-343.6 ps.
+buffer is left (flow/alkes_mms/clock_balance.tcl, flow/eco.mk).
+
+The ECO in two rounds (eco-18r1, eco-18)
+----------------------------------------
+
+- eco-18r1, ``make top-eco`` on route-18 with sign-off's extraction of it
+  (the sources of commit 68ab2c4): 32 delay buffers taken out, the request
+  gate moved above ``wire25871`` (20.1 ps), 3 buffers added; sinks 480.7 to
+  577.2 ps at SS (skew 96.4 ps), slices' pins 331.7 to 343.6 ps. 1,096 cells
+  added, every signal net routed again, 0 router violations. Routed, func
+  setup read -28.0 ps at SS; the post-route pass swapped 83 cells to SLVT and
+  ended at +7.6 ps. Hold read -19.4 ps at FF on 13 scan inputs of
+  ``u_lookup.u_desc_queue_6.open_part_0`` in func, capture and switch, the same
+  on sign-off's extraction: their chain comes from ``u_desc_queue_0``'s gated
+  branch, and the capturing branch passes a clock stage (``max_length25872``
+  behind ``delaybuf_21_clk``) that read 70 ps at FF once routed, where the
+  repair had counted on its estimate. Sign-off's clocks check on eco-18r1
+  (``--only parasitics,clocks``) passed every item, TT clock slew included.
+- eco-18, the second round (``make top-eco`` on eco-18r1 with sign-off's
+  extraction of it, as ``make signoff`` now runs it, commit e718fbe): the
+  balancing read 472.9 to 582.2 ps and added 28 buffers, took out 1 (485.2 to
+  576.4 ps, skew 91.2 ps; slices' pins 336.2 to 346.0 ps); repair added 246
+  cells; every signal net routed again, 0 router violations. Routed, on the
+  ECO's extraction: func setup +11.6 ps at SS and hold +8.7 ps at FF, capture
+  hold +8.7 ps, shift hold +14.8 ps; the post-route pass had nothing under its
+  margin.
+
+Sign-off of eco-18
+------------------
+
+The steps of ``make signoff`` after the ECO ran by hand on eco-18 in the
+order and with the arguments of scripts/signoff.sh, on the slice's sign-off
+report of layout 17, once the two pending rows that eco-18 mends (clock slew
+at TT and func setup at SS) had been removed; sign-off's clocks check on
+eco-18r1 had already passed every item.
+
+- ``signoff run signoff/alkes_mms.toml -j 8 --record``: SIGNOFF OPEN, 27
+  checks pass; drc (M4.W.3, 13,734 markers on 512 of the die's 2,560 windows)
+  and lvs (3,472 n-wells) are open on their ``tool:`` rows, tried again with
+  signoff 1.6d. Setup +11.6 ps at SS in func, hold +8.7 ps at FF in every
+  mode, switch setup +599.7 ps at SS; clock slew at TT at most 58.4 ps; IR
+  1.79% (VDD) and 1.85% (VSS) at 576.5 mW; 25,250 cells of the top's own at
+  synthesis; coverage 100% and 100%, mutants 93.3% and 100% in control.
+- ``make flat-timing``: every mode met at SS and FF; func setup +11.6 ps at
+  SS, hold +1.0 ps at FF on the slice's SRAM write data pin of layout 17,
+  switch setup +573.7 ps (runs/alkes_mms/flat_timing_eco18.txt).
+- ``make clock-report``: the block's insertion 578.4 ps and skew 80.6 ps at
+  SS, 408.1 ps and 68.0 ps at FF (limits 595 ps and 100 ps); the latest sink
+  is ``u_decision.held_slice[7]`` (runs/alkes_mms/clock_report_eco18.txt).
+- ``make scan-enable``: every column met at SS and FF; column 0 at most
+  1,074.1 ps from the pin at SS (setup +538.6 ps), column 3 hold +455.4 ps at
+  FF (runs/alkes_mms/scan_enable.txt).
+- ``make shift-ir-top``: at most 0.77% at 237.6 mW. ``make slvt-share``: 9.0%
+  of the top's cells, 7.9% of the block's. ``make partition-shape``, ``make
+  well-taps``, ``make sram-pads``, ``make fourstate``: pass. ``make chains``
+  and ``make scan-shift`` at both levels: top chains at most 786 flops, 73 of
+  73 chains shifted, the slice's 8 of 8.
+- ``make handoff``: the hand-off views of both levels, from route-7 and
+  eco-18, under build/handoff (348 s); ``make handoff-check`` passes at both
+  levels.

@@ -17,7 +17,7 @@ edges, the logic in the centre and the ports along the south edge.
 
 ![Routed top](runs/alkes_mms/final.png)
 
-The routed top (eco-17 of the present sources, `make top-picture-final`): the eight slices in two
+The routed top (eco-18 of the present sources, `make top-picture-final`): the eight slices in two
 rows, the spine between them with its cells (dark) and signal wires (grey on
 M2 to M4, green above), the clock muxes and trunk repeaters (red), and the M9
 straps of VDD (red) and VSS (blue) through the bump columns.
@@ -58,11 +58,12 @@ build/src, and every flow, bench and check reads that copy:
   (flow/scan/enable_tree.tcl), and `make scan-enable` reports its arrival in
   each scan column (*Alkes-MMS integration notes*, Scan).
 
-The slice's RTL is unchanged. Both levels were laid out again (layout 17,
-runs/alkes_mms/layout_17.rst): the slice for its `scan_en` tree and port
-buffer, the top for the tree, the serial counter mend and its write data
-register. Layout 16 (runs/alkes_mms/layout_16.rst) was the first top of the
-patched sources. The all-layer ECO that first carried the dedup
+The slice's RTL is unchanged. The slice was laid out again as layout 17
+(runs/alkes_mms/layout_17.rst) for its `scan_en` tree and port buffer, and
+the top as layout 18 (runs/alkes_mms/layout_18.rst) for the tree, the serial
+counter mend and its write data register, with a clock tree step and an ECO
+clock balancing that keep the block's clock inside its limits. Layout 16
+(runs/alkes_mms/layout_16.rst) was the first top of the patched sources. The all-layer ECO that first carried the dedup
 window on release 1.1's database (`make eco-src`, `eco-synth`, `eco-patch`,
 `eco-dedup` and signoff/alkes_mms_dedup.toml) is no longer part of the build
 or of CI. It stays in the tree as it ran at commit 957bdb4, on the databases
@@ -79,7 +80,7 @@ hand-off without the checkout moving. Its top is route-14 (the same route as
 route-13) and its ECO eco-15. The commits up to 083438c change only
 documents, records and pending rows. runs/runs.csv lists every run, and
 runs/signoff.csv holds the figures that sign-off last recorded, those of
-layout 17, which follows the table.
+layout 18, which follows the table.
 
 The slice gives SIGNOFF PASS. The top gives SIGNOFF OPEN: 27 checks pass, and
 drc and lvs are open on their two `tool:` rows alone, so the top is not signed
@@ -126,55 +127,55 @@ signoff/pending lists them.
 | Scan shift simulation | every chain | slice 8 of 8, block 73 of 73 | make scan-shift |
 | Four-state reset simulation | no control output unknown | pass | make fourstate |
 
-### Layout 17, the present sources
+### Layout 18, the present sources
 
-Both levels were laid out again by `make signoff` at commit c34e00f, from a
-build folder whose top results had been removed, the slice on 6 threads and
-the top on 12 (runs/alkes_mms/layout_17.rst). The slice's first sign-off in
-that run failed hold by 4.1 ps at FF on one SRAM write data pin, so the
-slice's ECO gained a hold step (RVT swaps, commit ca4fa03), which was run by
-hand with the slice's sign-off while the top's ECO ran; the slice's timing
-views came out byte for byte the same. The top is route-17 and its timing
-ECO eco-17 (no router violation after the ECO).
+The slice is layout 17's route-7 after its ECO (runs/alkes_mms/layout_17.rst),
+signed off, with its timing views unchanged. The top was built again from its
+synthesis by `SIGNOFF_FROM=top make signoff` at commit bd369b9 on 12 threads
+(runs/alkes_mms/layout_18.rst): the tree step takes out the clock net repair's
+repeaters that drive registers alone and balances into 40 ps (cts-18), and
+the route is route-18. Its timing ECO was then run in two rounds, as `make
+signoff` at commit e718fbe runs it: the first with the ECO's new clock
+balancing (window ending at 587 ps, its own earlier buffers removable, a late
+branch's clock gate moved above its driver), the second on sign-off's
+extraction of the first, which left 13 scan inputs short of hold; 0 router
+violations after each. The steps of `make signoff` after the ECO (sign-off,
+own checks, chains, hand-off) ran on the second round, eco-18.
 
-The slice (route-7 after its ECO) gives SIGNOFF PASS (27 checks). The top's
-sign-off gives SIGNOFF OPEN: 25 checks pass, and drc and lvs are open on
-their two `tool:` rows, slack on the setup miss below and clocks on the clock
-slew at TT, each a row of signoff/pending. That verdict comes from
-`signoff run signoff/alkes_mms.toml --record --out build/signoff/alkes_mms_final`,
-run again on the same databases once the pending rows that eco-17 had mended
-were removed; `make signoff`'s own run of it had failed on those rows alone
-(nothing left under them) and on the setup miss. The top is therefore not
-signed off. Figures of eco-17:
+The slice gives SIGNOFF PASS (27 checks, layout 17's run). The top gives
+SIGNOFF OPEN: 27 checks pass, and drc and lvs are open on their two `tool:`
+rows alone, as on release 1.1, so the top is not signed off by the sign-off
+command's own terms (only SIGNOFF PASS is). That verdict comes from the
+step signoff_top (`signoff run signoff/alkes_mms.toml -j 8 --record`) on
+eco-18. Figures of eco-18:
 
-| Figure | eco-17 | Source |
+| Figure | eco-18 | Source |
 |---|---|---|
-| Slice: setup at SS, hold at FF | +10.4 ps, +1.0 ps (SIGNOFF PASS) | signoff slack |
-| Slice: switch mode, `scan_en` from its pin | 102.5 to 381.2 ps; setup +753.0 ps at SS, hold +130.7 ps at FF | make scan-enable FLAT_LEVEL=slice (runs/alkes_slice/scan_enable.txt) |
-| Setup at SS, func | -25.9 ps on one endpoint: `out_ready` to the egress queue's output clock gate enable | signoff slack, make flat-timing |
-| Setup and hold in shift, capture and switch | met; switch setup +654.9 ps at SS in flat timing | signoff slack, make flat-timing (runs/alkes_mms/flat_timing_eco17.txt) |
-| Hold, every mode | met: +3.9 ps at FF in sign-off, +1.0 ps in flat timing (the slice's SRAM pin) | signoff slack, make flat-timing |
-| `scan_en` by column | met in every column: column 0 at most 1,010.1 ps from the pin at SS (setup +616.7 ps), column 3 hold +415.9 ps at FF | make scan-enable (runs/alkes_mms/scan_enable.txt) |
-| Insertion from `clk`, skew across the block | 714.8 ps and 148.1 ps at SS, 502.6 ps and 117.9 ps at FF (limits 595 ps, 100 ps); slices 255.8 to 257.9 ps at SS | make clock-report (runs/alkes_mms/clock_report_eco17.txt) |
-| Clock slew at TT | 18 of 7,069 register clock pins over 60 ps, worst 85.8 ps | signoff clocks |
+| Slice: setup at SS, hold at FF | +10.4 ps, +1.0 ps (SIGNOFF PASS, route-7) | signoff slack |
+| Slice: switch mode, `scan_en` from its pin | 102.5 to 381.2 ps; setup +753.0 ps at SS, hold +130.7 ps at FF (route-7) | make scan-enable FLAT_LEVEL=slice (runs/alkes_slice/scan_enable.txt) |
+| Setup at SS, func | +11.6 ps (flat timing +11.6 ps) | signoff slack, make flat-timing (runs/alkes_mms/flat_timing_eco18.txt) |
+| Setup and hold in shift, capture and switch | met; switch setup +573.7 ps at SS in flat timing | signoff slack, make flat-timing |
+| Hold, every mode | met: +8.7 ps at FF in sign-off, +1.0 ps in flat timing (the slice's SRAM pin) | signoff slack, make flat-timing |
+| `scan_en` by column | met in every column: column 0 at most 1,074.1 ps from the pin at SS (setup +538.6 ps), column 3 hold +455.4 ps at FF | make scan-enable (runs/alkes_mms/scan_enable.txt) |
+| Insertion from `clk`, skew across the block | 578.4 ps and 80.6 ps at SS, 408.1 ps and 68.0 ps at FF (limits 595 ps, 100 ps); slices 255.6 to 256.2 ps at SS | make clock-report (runs/alkes_mms/clock_report_eco18.txt) |
+| Clock slew at TT, port skew | met (worst register clock pin 58.4 ps at TT, limit 60 ps) | signoff clocks |
 | Crossings, slew, capacitance, switch-mode budgets | pass | signoff crossings, electrical, sdc |
-| Static IR per rail, functional | VDD 1.79%, VSS 1.85% at 579.0 mW (limit 2.1%) | signoff ir |
-| Static IR per rail, shift | top VDD 0.74%, VSS 0.77% at 238.5 mW; slice 0.068% at 29.0 mW | make shift-ir-top, make shift-ir-slice |
-| Bench, coverage, mutants, equivalence, gate-level simulation | pass: the twelve bench runs, coverage 100% of 1,185 lines and 477 branches, mutants 93.3% (28 of 30) and 100% in control (the two known equivalent survivors) | signoff |
-| DRC, LVS | open on their `tool:` rows alone: M4.W.3 (13,981 markers) and wells (3,472); make sram-pads and make well-taps pass | signoff drc, lvs |
-| SLVT share, partition shape, well taps, SRAM pads, four-state | pass | make slvt-share, partition-shape, well-taps, sram-pads, fourstate |
+| Static IR per rail, functional | VDD 1.79%, VSS 1.85% at 576.5 mW (limit 2.1%) | signoff ir |
+| Static IR per rail, shift | top at most 0.77% at 237.6 mW; slice 0.068% at 29.0 mW | make shift-ir-top, make shift-ir-slice |
+| Bench, coverage, mutants, equivalence, gate-level simulation | pass: coverage 100% of lines and branches, mutants 93.3% (28 of 30) and 100% in control (the two known equivalent survivors) | signoff |
+| DRC, LVS | open on their `tool:` rows alone: M4.W.3 (13,734 markers) and wells (3,472); make sram-pads and make well-taps pass | signoff drc, lvs |
+| SLVT share, partition shape, well taps, SRAM pads, four-state | pass: SLVT 9.0% of the top's cells, 7.9% of the block's | make slvt-share, partition-shape, well-taps, sram-pads, fourstate |
 | Scan chains, shift simulation | top chains at most 786 flops; 73 of 73 chains shifted | make chains, make scan-shift |
 
-eco-17 meets the switch mode's window, which layout 16 missed by 2.9 ns, and
-its crossings pass. It misses what layout 16 met: the top's clock tree came
-out with late branches (cts-17 balanced to 459.7 to 601.2 ps, against 456.3
-to 536.3 ps on cts-16c), the ECO's balancing raised the block's insertion to
-the latest of them, and with it the mean arrival from which the port budgets
-count, so one clock gating check from `out_ready` misses setup. signoff/pending
-holds each miss with its cause. `make signoff` then wrote the hand-off views of
-both levels from route-7 (after its ECO) and eco-17 under build/handoff, and
-`make handoff-check` holds them to those databases; since eco-17 is not signed
-off, that hand-off is not one for chip integration.
+Against eco-17, eco-18 mends every miss that layout 17 left: func setup
+(-25.9 ps to +11.6 ps), the block's insertion (714.8 ps to 578.4 ps at SS) and
+skew (148.1 ps to 80.6 ps at SS, 117.9 ps to 68.0 ps at FF), and the clock
+slew at TT (85.8 ps to 58.4 ps). The causes and the runs are in
+runs/alkes_mms/layout_18.rst. `make signoff`'s steps then wrote the hand-off
+views of both levels from route-7 (after its ECO) and eco-18 under
+build/handoff, and `make handoff-check` holds them to those databases. The
+top's hand-off carries the two `tool:` rows as open items, as release 1.1's
+does.
 
 ## RTL freeze
 
@@ -205,32 +206,34 @@ the RTL of both levels with the patches in eco/, the self-checking bench with
 its twelve runs (the serial and window cases among them), mutants and coverage
 (all in CI), the four-state reset simulation, and constraints for func, shift,
 capture and switch at both levels, with `scan_en`'s window met at both
-levels on layout 17. Release 1.1 stands as doc/release.rst gives it: the slice
-signed off, and the top (eco-15) open on its two `tool:` rows alone, with
-every own check passing.
+levels. Layout 18 of the present sources: the slice (route-7) signed off, and
+the top (eco-18) meeting every timing, clock, IR and electrical limit of the
+requirements, with every own check passing, open on its two `tool:` rows
+alone. Release 1.1 stands as doc/release.rst gives it: the slice signed off,
+and the top (eco-15) open on the same two `tool:` rows, with every own check
+passing.
 
 Open (signoff/pending holds each with its figure):
 
-* Layout 17 of the present sources: the slice is signed off, the top is not.
-  eco-17 misses func setup at SS by 25.9 ps on one clock gating check from
-  `out_ready`, the block's clock insertion (714.8 ps at SS against 595 ps)
-  and skew (148.1 ps at SS, 117.9 ps at FF, against 100 ps), and 18 register
-  clock pins read over 60 ps of clock slew at TT (85.8 ps). All four come
-  from the top's clock tree, whose branches cts-17 left up to 648 ps late
-  before balancing; the cause of that spread was not found. A new top layout
-  with a tree within the insertion limit is the next step.
+* The top of layout 18 is not signed off by the sign-off command's own terms
+  (only SIGNOFF PASS is): drc and lvs stay open on the two `tool:` rows below.
 * DRC marks M4.W.3 faults on the lone M4 pads of the slice's SRAM supply vias,
   and LVS n-wells without a tap, all at one x inside `u_slice_6`. Both stand
-  as `tool:` rows, tried again with signoff 1.6d on eco-17 and unchanged
-  (13,981 and 3,472; 14,211 and 3,464 on eco-15). In the first, the top's run
-  does not take the empty SRAM cells as their LEF pins, as the slice's run
-  does. In the second, that slice's wells, taps and M1 in the top's GDS equal
+  as `tool:` rows, tried again with signoff 1.6d on eco-18 with the same
+  causes (13,734 and 3,472; 13,981 and 3,472 on eco-17; 14,211 and 3,464 on
+  eco-15). In the first, the top's run does not take the empty SRAM cells as
+  their LEF pins, as the slice's run does. In the second, that slice's wells, taps and M1 in the top's GDS equal
   those of the other slices. The project's own checks stand in: `make
   sram-pads` finds every M4 pad over the SRAMs on a supply pin of its own net,
   and `make well-taps` finds a tap in every n-well of the top's GDS (both on
-  eco-17).
+  eco-18).
 * The ECO still routes every signal net again from its global route
-  (`ECO_FULL_ROUTE`).
+  (`ECO_FULL_ROUTE`), and `make signoff` runs it twice.
+* The tree builder's clock tree of the clock gates is left as built: the
+  lookup unit's request gate takes its clock through five buffers and about
+  330 um of wire from a core root 50 um away, which the ECO's balancing
+  shortens by one repeater. Clock slew at TT is met with 1.6 ps to spare
+  (58.4 ps against 60 ps).
 * Sign-off's drc checks a sample of 10 um windows of each die. Its own draw
   and four more seeds on the release's databases checked 112 of the slice's
   247 tiles (45.3%) and 1,342 of the top's 2,560 (52.4%), with no judged
@@ -284,10 +287,14 @@ definitions and both IR reports, with a MANIFEST of each file's database, stage
 and checksum, held to its database by `make handoff-check`. It took 2 h 50 min
 at a302bf1, 3 h 17 min at b1f48d0 and 3 h 13 min at 6c18eb4 on this machine,
 and runs outside CI; its steps' logs and results
-are in build/signoff_all. On the present sources it ran at c34e00f (layout 17,
-runs/alkes_mms/layout_17.rst), with the slice's hold step and sign-off run
-again by hand during the top's ECO, and the top's sign-off run again once the
-pending rows that it had mended were removed. `make signoff SIGNOFF_FROM=top` starts at the top's
+are in build/signoff_all. On the present sources the slice was built by it at
+c34e00f (layout 17, runs/alkes_mms/layout_17.rst, with the slice's hold step
+and sign-off run again by hand during the top's ECO), and the top by
+`SIGNOFF_FROM=top make signoff` at bd369b9 (layout 18,
+runs/alkes_mms/layout_18.rst) up to its ECO. That run was stopped in the
+ECO, whose balancing then changed (68ab2c4) and which now runs in two rounds
+(e718fbe); both rounds and every later step of scripts/signoff.sh were then
+run by hand, in its order and with its arguments, on the same build. `make signoff SIGNOFF_FROM=top` starts at the top's
 build, on the slice already in the build folder, and stops at once if the
 slice's sign-off report (build/signoff/alkes_slice/report.json) is missing:
 the top's sign-off counts each slice copy with the power of that report, and
@@ -306,10 +313,12 @@ Other targets: `make bench`, `make slice-place`, `make slice-eco`, `make chains`
 seeds and the tiles that the draws checked).
 `make top-eco` repairs the routed top's timing on the parasitics of sign-off's
 extraction (ECO_SPEF_DIR, by default build/signoff/alkes_mms/parasitics):
-it balances the clock's early sinks, repairs slew, hold and setup, routes every
-signal net again, and then `make top-eco-post` swaps cells on paths that miss
-setup on the routed wires to SLVT (flow/eco.mk gives the settings and their
-reasons). The own checks, the hand-off and the sign-off configurations
+it balances the clock into a window that ends at 587 ps at SS, repairs slew,
+hold and setup, routes every signal net again, and then `make top-eco-post`
+swaps cells on paths that miss setup on the routed wires to SLVT (flow/eco.mk
+gives the settings and their reasons). `make signoff` runs it twice, the
+second time on sign-off's extraction of the first round's routed top
+(ECO_INPUT_DB). The own checks, the hand-off and the sign-off configurations
 read the ECO's database; `TOP_STAGE=base` (make) and `-D top_stage=base`
 (signoff) read the routed top before it.
 
