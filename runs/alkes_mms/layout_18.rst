@@ -31,9 +31,10 @@ Traced on cts-17's database (OpenROAD, 4_cts.odb, placement parasitics):
   neither was split.
 - The ungated registers sat at the window's early end. Most of the top's
   registers hang below clock gates, whose branches end late in the window, so
-  the mean arrival from which the port budgets count lies near its end. The
-  egress queue's registers, which take ``out_ready``, were clocked about 130 ps
-  before that mean.
+  the mean arrival from which the port budgets count lies near its end. On
+  cts-18t1 (below), with the repeaters taken out and the window of 80 ps, the
+  egress queue's registers, which take ``out_ready``, were clocked about
+  130 ps before that mean (425.7 ps against 558.8 ps, derated, at SS).
 
 The tree step now takes out each clock net repeater that drives registers
 alone and hangs its registers on the net that fed it, ahead of the leaf
@@ -70,8 +71,11 @@ window after the tree and after the global route is 40 ps wide
      - 456.2 to 539.7 ps
      - 0.0 ps
 
-The earliest sink of each is a slice: its own registers spread 83.5 ps below
-its pin in the view, so the block's spread after the tree cannot be narrower.
+The earliest sink is the same in each, and the balancing delays a slice only
+with its whole column: read from the logs, the slices' pins stood at 307.2 to
+309.3 ps, so their registers, 149.0 to 230.4 ps below the pin in the view,
+span the window by themselves, and the block's spread after the tree cannot
+be narrower than theirs.
 The tree's repeaters taken out were ``wire25864``, ``wire25865``,
 ``wire25873`` and ``wire25874`` (17 registers). With them gone, the widest
 register leaf net after the tree spans 169.5 um (a leaf of the held clock
